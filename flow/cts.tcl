@@ -45,7 +45,13 @@ foreach {pattern twin} $clock_cell_swaps {
         }
     }
 }
+source flow/scan_enable_tree.tcl
+# A gate with more loads than a leaf takes is cloned, one copy for each
+# group of nearby loads, so that every gate drives its registers directly
+# at the depth of a leaf buffer. With one gate and a tree below it, the
+# gated registers were the latest of each domain (458 ps at SS on host_clk).
 set gates 0
+set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[string match u_*_occ.* [$inst getName]]} continue
@@ -53,20 +59,45 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set loads [load_pins $net]
     if {![llength $loads]} continue
-    set x 0
-    set y 0
-    foreach iterm $loads {
-        incr x [pin_x $iterm]
-        incr y [pin_y $iterm]
+    set points {}
+    foreach iterm $loads { lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm] }
+    set groups [split_points $points $clock_gate_group_loads]
+    set first 1
+    foreach group $groups {
+        if {$first} {
+            set gate $inst
+            set first 0
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_[incr clones]]
+            foreach pin {CLK ENA SE} {
+                set source [[$inst findITerm $pin] getNet]
+                if {$source ne "NULL"} { [$gate findITerm $pin] connect $source }
+            }
+            set out [clock_net clock_gate_clone_$clones]
+            [$gate findITerm GCLK] connect $out
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $out
+            }
+        }
+        set x 0
+        set y 0
+        foreach point $group {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        foreach {limit master} $clock_gate_sizes {
+            if {[llength $group] <= $limit} break
+        }
+        $gate swapMaster [$db findMaster $master]
+        $gate setLocation [expr {$x / [llength $group] - [[$gate getMaster] getWidth] / 2}] \
+            [expr {$y / [llength $group] - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        incr gates
     }
-    $inst setLocation [expr {$x / [llength $loads] - [[$inst getMaster] getWidth] / 2}] \
-        [expr {$y / [llength $loads] - [[$inst getMaster] getHeight] / 2}]
-    foreach {limit master} $clock_gate_sizes {
-        if {[llength $loads] <= $limit} break
-    }
-    $inst swapMaster [$db findMaster $master]
-    incr gates
 }
+puts "Clock gates: $clones clones"
 puts "Moved and sized $gates clock gates"
 
 # SPINES
@@ -112,27 +143,46 @@ foreach net $spine_nets { lappend spine_names [$net getName] }
 set_dont_touch [get_nets $spine_names]
 
 # MACROS ON THE LEAVES
-# Each clock pin joins the nearest leaf net of its own domain that drives
-# registers with no gate between.
+# Each clock pin gets a buffer of its own beside it, of the master of the
+# nearest leaf driver of its domain (a leaf drives registers with no gate
+# between) and fed from that driver's input, so the macro is clocked at
+# the depth of the leaves. Hung directly on a leaf net, with its wire run
+# from the leaf's centre to the pin edge, a register file was the latest
+# sink of its tree at SS (470 ps).
 foreach domain [list $core_domain $host_domain] {
     set root [$block findNet [dict get $domain net]]
     set leaves [leaf_nets [list $root]]
     dict set leaf_sets [dict get $domain net] $leaves
 }
+set macro_buffers 0
 foreach entry $macro_pins {
     lassign $entry iterm name
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
     foreach net [dict get $leaf_sets $name] {
         set driver [driver_of $net]
-        set distance [expr {abs([pin_x $driver] - [pin_x $iterm]) + abs([pin_y $driver] - [pin_y $iterm])}]
+        set distance [expr {abs([pin_x $driver] - $x) + abs([pin_y $driver] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um"
+    set leaf_driver [$best getInst]
+    set buffer [place_buffer clock_macro_[incr macro_buffers] [[$leaf_driver getMaster] getName] $x $y]
+    # A spine net is dont_touch once its tree is built; the copy joins it
+    # all the same.
+    set feed [[buffer_pin $leaf_driver INPUT] getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    [buffer_pin $buffer INPUT] connect $feed
+    $feed setDoNotTouch $held
+    set net [clock_net clock_macro_$macro_buffers]
+    [buffer_pin $buffer OUTPUT] connect $net
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$leaf_driver getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 detailed_placement
 check_placement
@@ -150,32 +200,62 @@ report_clock_skew
 # starts from the spine taps. Each leaf net that is early against the
 # latest leaf of its domain at SS gets a chain of buffers ahead of its
 # loads, one buffer for every two steps of the gap, so a round never
-# overshoots the latest leaf.
+# overshoots the latest leaf. The buffer is sized for the leaf's loads, so
+# that each one adds about one step whatever it drives.
 source flow/clock_arrivals.tcl
 set balance_count 0
-foreach domain [list $core_domain $host_domain $fab_domain] {
-    for {set round 0} {$round < $balance_rounds} {incr round} {
-        sta::worst_slack_cmd max
-        set leaves {}
-        foreach entry [tree_registers [dict get $domain root]] {
-            lassign $entry pin net
-            dict for {key time} [clock_arrivals $pin] {
-                if {[lrange $key 1 2] ne {SS max}} continue
-                if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
-                    dict set leaves $net $time
-                }
+
+proc leaf_latencies {root} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach entry [tree_registers $root] {
+        lassign $entry pin net
+        dict for {key time} [clock_arrivals $pin] {
+            if {[lrange $key 1 2] ne {SS max}} continue
+            if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
+                dict set leaves $net $time
             }
         }
+    }
+    return $leaves
+}
+
+proc balance_master {loads} {
+    foreach {limit master} $::balance_buffers {
+        if {$loads <= $limit} { return $master }
+    }
+    return [lindex $::balance_buffers end]
+}
+
+# A chain of buffers ahead of every load of a net, at the given point.
+proc insert_chain {net steps x y} {
+    set loads [load_pins $net]
+    set master [balance_master [llength $loads]]
+    foreach iterm $loads { $iterm disconnect }
+    for {set step 0} {$step < $steps} {incr step} {
+        set index [incr ::balance_count]
+        set buffer [place_buffer clock_balance_$index $master $x $y]
+        [buffer_pin $buffer INPUT] connect $net
+        set net [clock_net clock_balance_$index]
+        [buffer_pin $buffer OUTPUT] connect $net
+    }
+    foreach iterm $loads { $iterm connect $net }
+}
+
+proc balance_domain {domain target} {
+    for {set round 0} {$round < $::balance_rounds} {incr round} {
+        set leaves [leaf_latencies [dict get $domain root]]
         set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+        if {$target ne "" && $target > $latest} { set latest $target }
         set early {}
         dict for {net time} $leaves {
-            if {$time < $latest - $balance_window} { lappend early $net $time }
+            if {$time < $latest - $::balance_window} { lappend early $net $time }
         }
         puts [format "Balance %s round %d: latest leaf %.1f ps, %d of %d leaf nets early" \
             [dict get $domain net] $round $latest [expr {[llength $early] / 2}] [dict size $leaves]]
         if {![llength $early]} break
         foreach {name time} $early {
-            set net [$block findNet $name]
+            set net [$::block findNet $name]
             set loads [load_pins $net]
             set x 0
             set y 0
@@ -183,23 +263,42 @@ foreach domain [list $core_domain $host_domain $fab_domain] {
                 incr x [pin_x $iterm]
                 incr y [pin_y $iterm]
             }
-            set x [expr {$x / [llength $loads]}]
-            set y [expr {$y / [llength $loads]}]
-            set gap [expr {$latest - $balance_window / 2 - $time}]
-            set steps [expr {max(1, int($gap / (2 * $balance_step)))}]
-            foreach iterm $loads { $iterm disconnect }
-            for {set step 0} {$step < $steps} {incr step} {
-                set index [incr balance_count]
-                set buffer [place_buffer clock_balance_$index $balance_buffer $x $y]
-                [buffer_pin $buffer INPUT] connect $net
-                set net [clock_net clock_balance_$index]
-                [buffer_pin $buffer OUTPUT] connect $net
-            }
-            foreach iterm $loads { $iterm connect $net }
+            set gap [expr {$latest - $::balance_window / 2 - $time}]
+            set steps [expr {max(1, int($gap / (2 * $::balance_step)))}]
+            insert_chain $net $steps [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
         }
         estimate_parasitics -placement
     }
+    set leaves [leaf_latencies [dict get $domain root]]
+    return [tcl::mathfunc::max {*}[dict values $leaves]]
 }
+
+set core_latest [balance_domain $core_domain ""]
+set host_latest [balance_domain $host_domain ""]
+
+# FAB ROOT DELAY
+# In shift mode scan_clk clocks the fab registers beside the core and host
+# registers, and the AHB handshake crosses between them. The fab tree is
+# short, so a chain at its root brings its leaves up to the core tree's
+# arrivals; otherwise hold repair in shift mode pads the crossing paths
+# past their functional bound.
+set fab_root [[[$block findInst [dict get $fab_domain root]] findITerm Y] getNet]
+set fab_select [$block findInst [dict get $fab_domain root]]
+set fab_box [$fab_select getBBox]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set leaves [leaf_latencies [dict get $fab_domain root]]
+    set fab_latest [tcl::mathfunc::max {*}[dict values $leaves]]
+    set gap [expr {$core_latest - $balance_window / 2 - $fab_latest}]
+    puts [format "Fab root round %d: fab latest %.1f ps, core latest %.1f ps" $round $fab_latest $core_latest]
+    if {$gap < $balance_step} break
+    set steps [expr {max(1, int($gap / (2 * $balance_step)))}]
+    insert_chain $fab_root $steps [expr {([$fab_box xMin] + [$fab_box xMax]) / 2}] \
+        [expr {([$fab_box yMin] + [$fab_box yMax]) / 2}]
+    set fab_root [$block findNet clock_balance_$balance_count]
+    estimate_parasitics -placement
+}
+set fab_latest [balance_domain $fab_domain ""]
+puts [format "Latest leaves at SS: core %.1f ps, host %.1f ps, fab %.1f ps" $core_latest $host_latest $fab_latest]
 puts "Balance buffers: $balance_count"
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,8 @@
 source flow/route_session.tcl
 source flow/timing_summary.tcl
+# One mode a session: func repairs setup and hold, shift (both trees on
+# scan_clk) repairs hold.
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 
 # EXTRACTED PARASITICS
 # The routed database is extracted afresh, so repair sees the wires that
@@ -12,12 +15,12 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_sdc sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-timing_summary "Routed timing before the ECO, functional mode"
+timing_summary "Routed timing before the ECO, $mode mode"
 
 # REPAIR
 # Only new and resized cells may move, so the rest of the routing holds.
@@ -26,7 +29,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $route_max_utilization
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $route_max_utilization
+}
 repair_timing -hold -hold_margin 0 -max_utilization $route_max_utilization
 set changed {}
 foreach inst [$block getInsts] {

@@ -12,6 +12,8 @@ global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $::env(FLOW_CONGESTION_REPORT) -verbose
 estimate_parasitics -global_routing
 timing_summary "Timing after global route, functional mode"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(FLOW_PATHS_REPORT).before
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $::env(FLOW_PATHS_REPORT).before
 
 # REPAIR ON ROUTED WIRES
 # Repair works on the global route's parasitics. The changed design is then

@@ -1,5 +1,16 @@
 # CLOCK TREE, ROUTING AND FINISH
-ROUTE_SESSION := flow/route_session.tcl flow/route_config.tcl flow/config.tcl flow/timing_summary.tcl
+ROUTE_SESSION := flow/route_session.tcl flow/timing_summary.tcl
+
+# Each stage hashes only the sections of flow/route_config.tcl that it
+# reads (CORNERS always), besides the common sections of flow/config.tcl
+# and its own files: $(1) files, $(2) sections of flow/route_config.tcl.
+define route_stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); \
+	  awk -v keep=" DESIGN PLATFORM LAYERS TIMING " '/^# [A-Z][A-Z ]*$$/ { section = $$2 } index(keep, " " section " ")' flow/config.tcl | sha1sum; \
+	  awk -v keep=" CORNERS $(2) " '/^# [A-Z][A-Z ]*$$/ { section = $$2 } index(keep, " " section " ")' flow/route_config.tcl | sha1sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 TREE_ODB := $(BUILD)/cts/$(TOP).tree.odb
 CTS_REPAIR_ODB := $(BUILD)/cts/$(TOP).repaired.odb
 HOLD_ODB := $(BUILD)/cts/$(TOP).odb
@@ -18,7 +29,7 @@ route: $(FINAL_GDS) $(foreach mode,$(MODES),$(FINAL_DIR)/timing.$(mode).rpt)
 
 # CLOCK TREE
 $(BUILD)/cts/cts.sha1: $(PLACED_ODB) FORCE
-	$(call stamp,$(PLACED_ODB) flow/cts.tcl flow/clock_spine.tcl flow/clock_arrivals.tcl $(ROUTE_SESSION) $(SDC_FILES),)
+	$(call route_stamp,$(PLACED_ODB) flow/cts.tcl flow/clock_spine.tcl flow/clock_arrivals.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(SDC_FILES),CLOCK)
 
 $(TREE_ODB): $(BUILD)/cts/cts.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(PLACED_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -26,7 +37,7 @@ $(TREE_ODB): $(BUILD)/cts/cts.sha1 | $(LIB_STAMP)
 
 # REPAIR IN FUNCTIONAL MODE
 $(BUILD)/cts/repair.sha1: $(TREE_ODB) FORCE
-	$(call stamp,$(TREE_ODB) flow/cts_repair.tcl $(ROUTE_SESSION) $(SDC_FILES),)
+	$(call route_stamp,$(TREE_ODB) flow/cts_repair.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR)
 
 $(CTS_REPAIR_ODB): $(BUILD)/cts/repair.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(TREE_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -34,7 +45,7 @@ $(CTS_REPAIR_ODB): $(BUILD)/cts/repair.sha1 | $(LIB_STAMP)
 
 # HOLD IN SHIFT MODE
 $(BUILD)/cts/hold.sha1: $(CTS_REPAIR_ODB) FORCE
-	$(call stamp,$(CTS_REPAIR_ODB) flow/shift_hold.tcl $(ROUTE_SESSION) $(SDC_FILES),)
+	$(call route_stamp,$(CTS_REPAIR_ODB) flow/shift_hold.tcl flow/clock_spine.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(SDC_FILES),SCAN REPAIR)
 
 $(HOLD_ODB): $(BUILD)/cts/hold.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(CTS_REPAIR_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -42,7 +53,7 @@ $(HOLD_ODB): $(BUILD)/cts/hold.sha1 | $(LIB_STAMP)
 
 # GLOBAL ROUTE
 $(BUILD)/route/grt.sha1: $(HOLD_ODB) FORCE
-	$(call stamp,$(HOLD_ODB) flow/global_route.tcl $(ROUTE_SESSION) $(SDC_FILES),)
+	$(call route_stamp,$(HOLD_ODB) flow/global_route.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL)
 
 $(GRT_ODB): $(BUILD)/route/grt.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(HOLD_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -51,7 +62,7 @@ $(GRT_ODB): $(BUILD)/route/grt.sha1 | $(LIB_STAMP)
 
 # DETAILED ROUTE
 $(BUILD)/route/drt.sha1: $(GRT_ODB) FORCE
-	$(call stamp,$(GRT_ODB) flow/detail_route.tcl $(ROUTE_SESSION),)
+	$(call route_stamp,$(GRT_ODB) flow/detail_route.tcl $(ROUTE_SESSION),DETAILED)
 
 $(ROUTED_ODB): $(BUILD)/route/drt.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(GRT_ODB) FLOW_OUTPUT_ODB=$@ FLOW_DRC_REPORT=$(@D)/drc.rpt \
@@ -65,17 +76,26 @@ ECO_ODB := $(BUILD)/route/$(TOP).eco.odb
 eco: $(ECO_ODB)
 
 $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
-	$(call stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),)
+	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR DETAILED)
 
-$(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
-	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
-	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+ECO_FUNC_ODB := $(BUILD)/route/$(TOP).eco_func.odb
+$(ECO_FUNC_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
+	FLOW_MODE=func FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco_func.spef FLOW_DRC_REPORT=$(@D)/eco_func_drc.rpt \
+	  $(RUN_OPENROAD) -log $(@D)/eco_func.log flow/eco.tcl
+
+# The shift-mode round reads the wires that the functional round left.
+$(BUILD)/route/eco_shift.sha1: $(ECO_FUNC_ODB) FORCE
+	$(call route_stamp,$(ECO_FUNC_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR DETAILED)
+
+$(ECO_ODB): $(BUILD)/route/eco_shift.sha1 | $(LIB_STAMP)
+	FLOW_MODE=shift FLOW_INPUT_ODB=$(ECO_FUNC_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco_shift.spef FLOW_DRC_REPORT=$(@D)/eco_shift_drc.rpt \
+	  $(RUN_OPENROAD) -log $(@D)/eco_shift.log flow/eco.tcl
 
 # FILL, FINAL DATABASE AND EXTRACTION
 FINISH_INPUT := $(if $(ECO),$(ECO_ODB),$(ROUTED_ODB))
 
 $(FINAL_DIR)/finish.sha1: $(FINISH_INPUT) FORCE
-	$(call stamp,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SESSION),)
+	$(call route_stamp,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SESSION),FINISH)
 
 $(FINAL_ODB): $(FINAL_DIR)/finish.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(FINISH_INPUT) FLOW_OUTPUT_ODB=$@ FLOW_OUTPUT_DEF=$(@D)/$(TOP).def \

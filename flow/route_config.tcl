@@ -19,10 +19,12 @@ set clock_cell_swaps {
     u_fab_clock_mux.u_select AO22x2_ASAP7_75t_SL
     u_*_occ.u_pulse_gate.u_icg ICGx2_ASAP7_75t_SL
 }
-# Clock gate master by load count; above the last count the gate drives a
-# tree of its own.
-set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
-set gated_tree_min_loads 16
+# Clock gate master by load count.
+set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
+# A gate drives at most this many loads; larger ones are cloned by
+# location. No gate then needs a tree of its own.
+set clock_gate_group_loads 20
+set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
 # The rule covers every clock layer, since the router may take a spine
 # segment down to M4 or M5 near its buffers.
@@ -31,10 +33,21 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set sink_cluster_size 20
 set sink_cluster_diameter 40
-set balance_buffer BUFx4_ASAP7_75t_SL
+# Balance buffer master by the leaf's load count. A BUFx4 driving 21
+# loads added 70 ps at SS in one step and overshot the latest leaf.
+set balance_buffers {4 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
 set balance_window 40
 set balance_rounds 6
 set balance_step 20
+
+# SCAN ENABLE
+# Leaf, inner and root buffer masters; a leaf drives at most 24 test
+# enables, an inner buffer at most 8 buffers. With BUFx8 inside, the
+# level below the root took 244 ps at SS for its 56 fF.
+set scan_enable_port scan_en
+set scan_enable_leaf_loads 24
+set scan_enable_fanout 8
+set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # REPAIR
 # The hold margin covers the few picoseconds between the placement
@@ -52,7 +65,10 @@ set route_adjustment {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set congestion_iterations 50
 
 # DETAILED ROUTE
-set route_end_iteration 64
+# In r04 the violations fell from 29,687 to 59 in five iterations and then
+# stayed between 25 and 45 up to the 34th, so the router stops at 20 and
+# writes its report.
+set route_end_iteration 20
 
 # FINISH
 # Every row takes fillers of its own threshold implant.

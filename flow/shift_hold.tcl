@@ -12,7 +12,14 @@ timing_summary "Shift mode before repair"
 
 # SCAN ENABLE
 # scan_en is held by case analysis in the functional constraints, so its
-# fanout of every scan flop and clock gate gets its buffer tree only here.
+# fanout of every scan flop and clock gate gets its buffer tree only here,
+# built by location; repair_design then mends what slew or load remains.
+source flow/clock_spine.tcl
+source flow/scan_enable_tree.tcl
+set db [ord::get_db]
+build_scan_enable_tree $scan_enable_port $scan_enable_leaf_loads $scan_enable_fanout {*}$scan_enable_masters
+estimate_parasitics -placement
+timing_summary "Shift mode on the scan enable tree"
 repair_design
 estimate_parasitics -placement
 timing_summary "Shift mode after electrical repair"
