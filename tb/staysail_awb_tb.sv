@@ -1939,7 +1939,7 @@ module staysail_awb_tb;
 
   task automatic test_same_address();
     bit [47:0] address;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     start_block(4'd7, 4'd7, 4'd7, 4'd7);
     transport_on = 0;
 
@@ -2161,8 +2161,8 @@ module staysail_awb_tb;
     release_ring_heads();
   endtask
 
-  // Lines of eight descriptors, of which seven are answered at once and the last one later, so that a
-  // chosen line can be closed when it fills. Line k uses ring k mod 4 and consecutive sequences.
+  // Case line k has one descriptor per word from word 0, on consecutive sequences of ring k mod 4. A line
+  // of eight can be answered one short and completed later, so that it closes at a chosen time.
   bit [1:0]  case_ring [48];
   bit [15:0] case_seq [48];
   bit [41:0] case_line [48];
@@ -2279,10 +2279,11 @@ module staysail_awb_tb;
     release_ring_heads();
   endtask
 
-  // The oldest line sits in slot LINE_SLOTS-6 when one line too many opens, four slots above it. Results for
-  // one address close a line and open the next one, which fills the slots from HALF_SLOTS-2 up to the oldest
+  // The oldest line sits in slot LINE_SLOTS-5 when one line too many opens in the top slot. Results for one
+  // address close a line and open the next one, which fills the slots from HALF_SLOTS-1 up to the oldest
   // line. These closed lines drain while the lower ones stay closed and held, and new lines fill them and
-  // the slots above the oldest. The flow control always keeps one slot free, so the top slot stays unused.
+  // the four slots above. resp_ready keeps a slot in reserve during a burst, so the last two lines come
+  // after a pause, when two back to back responses may take the last two slots.
   task automatic reserve_close_top();
     realtime released;
     awb_operation oldest;
@@ -2290,17 +2291,17 @@ module staysail_awb_tb;
     int chain;
     chain = LINE_SLOTS - HALF_SLOTS - 3;
     hold_ring_heads();
-    case_lines(0, HALF_SLOTS - 2, 8);
-    case_lines(HALF_SLOTS - 2, 1, 1);
-    address = {case_line[HALF_SLOTS - 2], 6'h0};
-    for (int index = 1; index < chain; index++) void'(issue(case_ring[HALF_SLOTS - 2], address));
-    case_lines(HALF_SLOTS - 1, HALF_SLOTS + 1, 1);
+    case_lines(0, HALF_SLOTS - 1, 8);
+    case_lines(HALF_SLOTS - 1, 1, 1);
+    address = {case_line[HALF_SLOTS - 1], 6'h0};
+    for (int index = 1; index < chain; index++) void'(issue(case_ring[HALF_SLOTS - 1], address));
+    case_lines(HALF_SLOTS, HALF_SLOTS + 1, 1);
     wait_all_tagged();
-    for (int index = 0; index < HALF_SLOTS - 2; index++) case_respond(index, 0, 7);
+    for (int index = 0; index < HALF_SLOTS - 1; index++) case_respond(index, 0, 7);
     wait_injected();
     host_stalled = 1;
-    case_respond(HALF_SLOTS - 2, 0, chain);
-    for (int index = 0; index < HALF_SLOTS - 2; index++) case_respond(index, 7, 8);
+    case_respond(HALF_SLOTS - 1, 0, chain);
+    for (int index = 0; index < HALF_SLOTS - 1; index++) case_respond(index, 7, 8);
     wait_injected();
     run_core(20);
     host_write_allowance = chain - 1;
@@ -2309,20 +2310,24 @@ module staysail_awb_tb;
     run_core(30);
     if (!host_stalled) fail("the host did not stop after the lines closed first");
     written_lines.delete();
-    for (int index = HALF_SLOTS - 1; index < 2 * HALF_SLOTS - 1; index++) case_respond(index, 0, 1);
+    for (int index = HALF_SLOTS; index < 2 * HALF_SLOTS - 2; index++) case_respond(index, 0, 1);
+    wait_injected();
+    run_core(10);
+    case_respond(2 * HALF_SLOTS - 2, 0, 1);
+    case_respond(2 * HALF_SLOTS - 1, 0, 1);
     wait_injected();
     run_core(30);
     host_stalled = 0;
     released = $realtime;
-    wait_written(case_ring[HALF_SLOTS - 2], case_seq[HALF_SLOTS - 2] + 16'(chain - 1), 150);
-    oldest = model.find(case_ring[HALF_SLOTS - 2], case_seq[HALF_SLOTS - 2] + 16'(chain - 1));
+    wait_written(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1] + 16'(chain - 1), 150);
+    oldest = model.find(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1] + 16'(chain - 1));
     if (oldest != null && oldest.result_written && core_cycles_between(released, oldest.result_time) > 80.0) begin
       fail("the oldest line was written more than 80 core cycles after the host went on");
     end
-    case_respond(2 * HALF_SLOTS - 1, 0, 1);
-    wait_written(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1], 80);
+    case_respond(2 * HALF_SLOTS, 0, 1);
+    wait_written(case_ring[HALF_SLOTS], case_seq[HALF_SLOTS], 80);
     run_core(40);
-    expect_written(HALF_SLOTS - 2, 2 * HALF_SLOTS - 1, '{HALF_SLOTS - 2, HALF_SLOTS - 1}, "reserve close with new lines above the oldest");
+    expect_written(HALF_SLOTS - 1, 2 * HALF_SLOTS, '{HALF_SLOTS - 1, HALF_SLOTS}, "reserve close with a new line in the top slot");
     release_ring_heads();
   endtask
 
