@@ -26,9 +26,11 @@ set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 set clock_gate_group_loads 20
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
-# The rule covers every clock layer, since the router may take a spine
-# segment down to M4 or M5 near its buffers.
-set spine_ndr {name clock_spine width {M4:M7 *2} spacing {M4:M7 *2}}
+# The rule widens only M6 and M7. In r05 double-width segments that the
+# router took down to M5 near the spine's first buffers left all 15 of its
+# remaining violations (M5 rectangle-only rule); M4 and M5 keep double
+# spacing at the default width.
+set spine_ndr {name clock_spine width {M6:M7 *2} spacing {M4:M7 *2}}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set sink_cluster_size 20
