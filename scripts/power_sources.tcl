@@ -2,7 +2,9 @@
 # Prints the [power] sources of signoff/staysail_awb.toml: the chip's grid
 # meets the block's vertical M9 strap pins where they reach the north and
 # south die edges, so each strap pin is fed at both of its ends, 1 um
-# inside the die. Run on the final database:
+# inside the die. The grid also writes a short stub pin at each end of a
+# strap; the full-length pin covers it, so stubs give no points of their
+# own. Run on the final database:
 #   SOURCES_ODB=build/final/staysail_awb.odb openroad -no_init -exit scripts/power_sources.tcl
 set layer M9
 set inset 1.0
@@ -16,12 +18,13 @@ foreach net {VDD VSS} {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getName] ne $layer} continue
+            if {[$box yMax] - [$box yMin] < 10 * $dbu} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             foreach y [list [expr {[$box yMin] / double($dbu) + $inset}] [expr {[$box yMax] / double($dbu) - $inset}]] {
                 lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
             }
         }
     }
-    if {![llength $points]} { error "$net has no $layer pin" }
+    if {![llength $points]} { error "$net has no full-length $layer pin" }
     puts "sources.$net = \[[join $points {, }]\]"
 }

@@ -50,6 +50,16 @@ modes = ["shift"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# POWER FEED
+# The chip's grid meets the block's vertical M9 strap pins at the north
+# and south die edges, so each strap is fed at both ends, 1 um inside the
+# die. Generated: the two lines below are the output of
+# scripts/power_sources.tcl on the final database.
+
+[power]
+sources.VDD = [["M9", 313.760, 1.000], ["M9", 313.760, 78.650], ["M9", 292.160, 1.000], ["M9", 292.160, 78.650], ["M9", 270.560, 1.000], ["M9", 270.560, 78.650], ["M9", 248.960, 1.000], ["M9", 248.960, 78.650], ["M9", 227.360, 1.000], ["M9", 227.360, 78.650], ["M9", 205.760, 1.000], ["M9", 205.760, 78.650], ["M9", 184.160, 1.000], ["M9", 184.160, 78.650], ["M9", 162.560, 1.000], ["M9", 162.560, 78.650], ["M9", 140.960, 1.000], ["M9", 140.960, 78.650], ["M9", 119.360, 1.000], ["M9", 119.360, 78.650], ["M9", 97.760, 1.000], ["M9", 97.760, 78.650], ["M9", 76.160, 1.000], ["M9", 76.160, 78.650], ["M9", 54.560, 1.000], ["M9", 54.560, 78.650], ["M9", 32.960, 1.000], ["M9", 32.960, 78.650], ["M9", 11.360, 1.000], ["M9", 11.360, 78.650]]
+sources.VSS = [["M9", 310.560, 1.000], ["M9", 310.560, 78.650], ["M9", 288.960, 1.000], ["M9", 288.960, 78.650], ["M9", 267.360, 1.000], ["M9", 267.360, 78.650], ["M9", 245.760, 1.000], ["M9", 245.760, 78.650], ["M9", 224.160, 1.000], ["M9", 224.160, 78.650], ["M9", 202.560, 1.000], ["M9", 202.560, 78.650], ["M9", 180.960, 1.000], ["M9", 180.960, 78.650], ["M9", 159.360, 1.000], ["M9", 159.360, 78.650], ["M9", 137.760, 1.000], ["M9", 137.760, 78.650], ["M9", 116.160, 1.000], ["M9", 116.160, 78.650], ["M9", 94.560, 1.000], ["M9", 94.560, 78.650], ["M9", 72.960, 1.000], ["M9", 72.960, 78.650], ["M9", 51.360, 1.000], ["M9", 51.360, 78.650], ["M9", 29.760, 1.000], ["M9", 29.760, 78.650], ["M9", 8.160, 1.000], ["M9", 8.160, 78.650]]
+
 # STRUCTURE
 
 [[allow]]
