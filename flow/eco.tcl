@@ -24,9 +24,29 @@ timing_summary "Routed timing before the ECO, $mode mode"
 
 # REPAIR
 # Only new and resized cells may move, so the rest of the routing holds.
+# Repair also swaps pins and removes buffers, so the nets to route again
+# are found by comparing each net's pins, cells and places before and
+# after, not from the changed cells alone.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
 if {$mode eq "func"} {
@@ -49,17 +69,20 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTE THE CHANGED NETS
-# Every net on a changed cell loses its wires and is routed again.
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+# Every new net, and every net whose pins changed or moved, loses its
+# wires and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
-if {[llength $changed]} {
+if {$rerouted} {
     detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
 }
 global_connect
