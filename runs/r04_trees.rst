@@ -5,8 +5,8 @@ The placed database of r03 with clock trees from the two controllers and
 the fab clock mux, repair at SS and FF in ``func``, hold repair in
 ``shift``, and global routing on M1 to M7. Parasitics are estimated from
 placement and global routes, not extracted, so the timing below is no
-sign-off figure. Detailed routing was started from this database and had
-not finished when this record was written.
+sign-off figure. Detailed routing was started from this database and was
+stopped before it converged.
 
 Figures
 -------
@@ -64,9 +64,10 @@ Further findings of the same run:
   ``repair_design`` built it as a 35-level buffer chain, so shift-mode setup
   misses its 800 ps bound by 1.88 ns. It needs a scripted buffer tree.
 * SLVT is 6.4% of the cells after the clock-path swap and repair (limit 25%).
-* Detailed routing went from 29,687 violations after the first pass to 34
-  after the ninth and was still running at the end of the session, so no
-  final database, GDS or extracted timing exists from this run.
+* Detailed routing went from 29,687 violations after the first pass to 59
+  after the fourth, then wandered between 25 and 45 and was stopped after
+  the 34th with 25 left, so no final database, GDS or extracted timing
+  exists from this run.
 
 Not checked here: finished detailed routing, DRC, extracted parasitics,
 capture mode at global route, IR drop and every deck.
