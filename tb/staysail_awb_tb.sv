@@ -2413,6 +2413,59 @@ module staysail_awb_tb;
     end
   endtask
 
+  // Two consecutive sequences of a ring in separate lines, both answered. The host is stalled while both
+  // lines close, so that they leave back to back, the older first. The second line is then written inside
+  // the hold of the first record, and both records must leave in one completion write.
+  task automatic run_hold_join(bit [7:0] hold_cycles);
+    bit [15:0] run_seq;
+    bit [15:0] next_seq;
+    bit [15:0] step;
+    awb_operation run;
+    awb_operation next;
+    real gap;
+    for (int ring = 0; ring < 4; ring++) begin
+      if (model.tail[ring][2:0] == 3'd7) begin
+        step = issue(2'(ring), fresh_line(ring));
+        wait_all_tagged();
+        respond(2'(ring), step, 1'b0);
+        wait_answered(2'(ring), step);
+        flush_lines();
+        wait_record(2'(ring), step, 400);
+      end
+
+      // both lines closed behind a stalled host
+      run_seq = issue(2'(ring), fresh_line(ring));
+      next_seq = issue(2'(ring), fresh_line(ring));
+      wait_all_tagged();
+      host_stalled = 1;
+      respond(2'(ring), run_seq, 1'b0);
+      wait_answered(2'(ring), run_seq);
+      flush_lines();
+      respond(2'(ring), next_seq, 1'b0);
+      wait_answered(2'(ring), next_seq);
+      flush_lines();
+      run_core(20);
+      host_stalled = 0;
+      wait_record(2'(ring), next_seq, 600);
+
+      // one completion write for both
+      run = model.find(2'(ring), run_seq);
+      next = model.find(2'(ring), next_seq);
+      if (run == null || next == null || !run.record_written || !next.record_written) begin
+        fail($sformatf("run hold join case: ring %0d records of sequences %0d and %0d not both written", ring, run_seq, next_seq));
+        continue;
+      end
+      gap = core_cycles_between(run.result_time, next.result_time);
+      if (gap <= 0.0 || gap >= real'(hold_cycles)) begin
+        fail($sformatf("run hold join case: ring %0d line of sequence %0d written %0.1f core cycles after that of %0d, not inside RUN_HOLD %0d",
+                       ring, next_seq, gap, run_seq, hold_cycles));
+      end else if (run.record_time != next.record_time) begin
+        fail($sformatf("ring %0d record %0d released alone although the line of sequence %0d was written %0.1f core cycles after its own, inside RUN_HOLD %0d",
+                       ring, run_seq, next_seq, gap, hold_cycles));
+      end
+    end
+  endtask
+
   // REGISTERS
 
   task automatic check_all_registers();
@@ -2628,6 +2681,9 @@ module staysail_awb_tb;
     drain(1000);
     set_intervals(8'd255, 8'd255, 8'd60);
     run_hold_bound(8'd60);
+    drain(1000);
+    set_intervals(8'd255, 8'd255, 8'd2);
+    run_hold_join(8'd2);
     drain(1000);
 
     // a little random traffic, then the final state of every register
