@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [area_of $master]}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + [area_of $master]}]
-    } elseif {![string match *FILL* [$master getType]] && ![string match DECAP* [$master getName]]} {
+    } elseif {[$master getType] ni {CORE_SPACER CORE_FEEDTHRU} && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + [area_of $master]}]
     }
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
