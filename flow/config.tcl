@@ -79,11 +79,14 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 # FLOORPLAN
 # The core is (synthesized area x growth + taps + macros) / utilization,
 # where the growth covers scan, the tree, hold buffers and repair. The plan
-# started from 1.15; run r04 measured 1.264 (10,653 um2 of cells after the
-# tree and repair over 8,426 um2 synthesized), which sets the outline.
+# started from 1.15, r04 measured 1.264 and the routed r06 1.200 (10,114
+# um2 of cells on its final database over 8,426 um2 synthesized); 1.205
+# leaves room for the ECO's cells. The outline that the formula gives
+# from it is fixed at RTL freeze.
 set target_utilization 0.54
-set area_growth 1.264
+set area_growth 1.205
 set aspect_ratio 4.0
+set fixed_core {308.448 73.71}
 # The core margin is 2.16 um, the common multiple of the row height and the
 # M4 pitch, so the south lanes' pins lie on M4 tracks; it also keeps the
 # outer rails and their vias inside the die. The north lanes drop to the

@@ -49,11 +49,18 @@ for {set step [expr {$rows - 8}]} {$step <= $rows + 8} {incr step} {
         set core_width $width
     }
 }
+puts [format "Formula: core %.2f x %.2f um from %.0f um2 of cells, %.0f um2 of macros and %.2f%% taps" \
+    $core_width $core_height $cell_area $macro_area [expr {100 * $tap_share}]]
+
+# The fixed outline, once set, replaces the formula's.
+if {[llength $fixed_core]} {
+    lassign $fixed_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Core %.2f x %.2f um, die %.2f x %.2f um (%.2f:1), from %.0f um2 of cells, %.0f um2 of macros and %.2f%% taps" \
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um (%.2f:1), die area %.1f um2" \
     $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
-    $cell_area $macro_area [expr {100 * $tap_share}]]
+    [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
