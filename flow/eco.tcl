@@ -48,9 +48,19 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
+# The resizer builds a changed net's wires from the global routes, which
+# the routed database does not keep (RSZ-0074), so the design is routed
+# globally again first. Detailed wires stay where nothing changes.
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations
 global_route -start_incremental
+
+# Buffer removal is left out: it crashed in its slew estimate (r06).
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $route_max_utilization
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal \
+        -max_utilization $route_max_utilization
 }
 repair_timing -hold -hold_margin 0 -max_utilization $route_max_utilization
 set changed {}
