@@ -11,8 +11,10 @@ proc place_buffer {name master x y} {
     return $inst
 }
 
+# A net never shares its buffer's name, since a netlist reader takes the
+# pair for one signal declared twice.
 proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block clknet_$name]
     $net setSigType CLOCK
     return $net
 }

@@ -294,7 +294,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set steps [expr {max(1, int($gap / (2 * $balance_step)))}]
     insert_chain $fab_root $steps [expr {([$fab_box xMin] + [$fab_box xMax]) / 2}] \
         [expr {([$fab_box yMin] + [$fab_box yMax]) / 2}]
-    set fab_root [$block findNet clock_balance_$balance_count]
+    set fab_root [$block findNet clknet_clock_balance_$balance_count]
     estimate_parasitics -placement
 }
 set fab_latest [balance_domain $fab_domain ""]

@@ -14,6 +14,15 @@ write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+# GLOBAL ROUTES
+# The routed database keeps no global routes, which the resizer's edits
+# update, so the design is routed globally first: with none the resizer
+# crashed (r06). It estimates each net that it changes from placement.
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc sdc/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -48,18 +57,12 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
-# The resizer builds a changed net's wires from the global routes, which
-# the routed database does not keep (RSZ-0074), so the design is routed
-# globally again first. Detailed wires stay where nothing changes.
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $congestion_iterations
-global_route -start_incremental
-
-# Buffer removal is left out: it crashed in its slew estimate (r06).
+# Setup repair sizes cells, swaps pins and changes threshold only. Buffer
+# removal crashed in its slew estimate, and rebuffering stopped with
+# RSZ-0074 on a net whose global route missed pins (r06).
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal \
+    repair_timing -setup -setup_margin 0 -repair_tns 100 \
+        -skip_buffer_removal -skip_buffering -skip_gate_cloning \
         -max_utilization $route_max_utilization
 }
 repair_timing -hold -hold_margin 0 -max_utilization $route_max_utilization
@@ -91,7 +94,10 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental
+
+# The whole design is routed globally again for guides. The detailed
+# router keeps the wires of every net that still has them.
+global_route -congestion_iterations $congestion_iterations
 if {$rerouted} {
     detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
 }

@@ -57,7 +57,7 @@ proc buffer_groups {groups master level} {
         }
         set name scan_enable_${level}_[incr index]
         set buffer [place_buffer $name $master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block ${name}_net]
         [buffer_pin $buffer OUTPUT] connect $net
         foreach point $group {
             set iterm [lindex $point 2]

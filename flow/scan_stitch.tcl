@@ -155,7 +155,7 @@ foreach domain [lsort [dict keys $flops]] {
 
 # STITCH
 proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
         error "no port $name"
     }

@@ -83,7 +83,6 @@ opt_clean -purge
 
 # CLEAN UP
 setundef -zero
-splitnets -ports
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer

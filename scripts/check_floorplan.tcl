@@ -392,7 +392,7 @@ if {!$stitched} {
     }
     set lengths {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set input [$block findBTerm "scan_in\\\[$chain\\\]"]
+        set input [$block findBTerm "scan_in\[$chain\]"]
         if {$input eq "NULL"} {
             lappend failures "no port scan_in\[$chain\]"
             continue

@@ -78,7 +78,7 @@ awk '
     for (i = 1; i <= count; i++)
       print ports[i] (i < count ? "," : "")
   }' "$netlist" > "$build/ports.vh"
-grep -q 'scan_out\[15\]' "$build/ports.vh" || fail "no scan ports in the netlist"
+grep -q -E '^ *\.\\?scan_out(\[15\])? ' "$build/ports.vh" || fail "no scan ports in the netlist"
 
 # CELL MODELS
 # Functions from the TT Liberty files of the three threshold flavours.
