@@ -474,9 +474,23 @@ cell area, so the core is sized as::
 
 For the first plan, 7,600 um2 of cells (8,740 um2 after the factor), at most
 about 110 um2 of taps and 2,060 um2 of macros give about 20,200 um2, or
-284 x 71 um at 4:1. The outline is fixed from the first routed run and joins
-the limits at RTL freeze. The synthesized area and the outline taken from that
-run are recorded in runs/.
+284 x 71 um at 4:1. The outline is fixed from the first routed run.
+
+The routed run r06 measured the growth. Its final database holds 10,114 um2
+of cells over 8,426 um2 synthesized, a factor of 1.200, and reached 51.8%
+utilization on the first outline. With a factor of 1.205, which leaves room
+for the ECO's cells, the formula gives the outline that is now fixed:
+
+===============  ======================
+core             308.45 x 73.71 um
+die              312.77 x 78.03 um
+die area         24,405 um2
+aspect ratio     4.01:1 (die)
+core margin      2.16 um on every side
+===============  ======================
+
+The core height is a whole number of 0.27 um rows (273) and the width a whole
+number of sites.
 
 ::
 

@@ -57,6 +57,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
+# Slew repair keeps a 10% margin, since r06's sign-off found 121 pins over
+# the 320 ps limit at SS where the flow's estimate found 28.
+repair_design -slew_margin 10 -max_utilization $route_max_utilization
+
 # Setup repair sizes cells, swaps pins and changes threshold only. Buffer
 # removal crashed in its slew estimate, and rebuffering stopped with
 # RSZ-0074 on a net whose global route missed pins (r06).
