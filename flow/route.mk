@@ -69,30 +69,23 @@ $(ROUTED_ODB): $(BUILD)/route/drt.sha1 | $(LIB_STAMP)
 	  $(RUN_OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ECO
-# Repair on the extracted routed database for the last violations. The
-# final stage takes its result with ECO=1.
+# Repair on the extracted routed database for the last violations.
 ECO_ODB := $(BUILD)/route/$(TOP).eco.odb
 .PHONY: eco
 eco: $(ECO_ODB)
 
 $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
-	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR DETAILED)
+	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED)
 
-ECO_FUNC_ODB := $(BUILD)/route/$(TOP).eco_func.odb
-$(ECO_FUNC_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
-	FLOW_MODE=func FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco_func.spef FLOW_DRC_REPORT=$(@D)/eco_func_drc.rpt \
-	  $(RUN_OPENROAD) -log $(@D)/eco_func.log flow/eco.tcl
-
-# The shift-mode round reads the wires that the functional round left.
-$(BUILD)/route/eco_shift.sha1: $(ECO_FUNC_ODB) FORCE
-	$(call route_stamp,$(ECO_FUNC_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR DETAILED)
-
-$(ECO_ODB): $(BUILD)/route/eco_shift.sha1 | $(LIB_STAMP)
-	FLOW_MODE=shift FLOW_INPUT_ODB=$(ECO_FUNC_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco_shift.spef FLOW_DRC_REPORT=$(@D)/eco_shift_drc.rpt \
-	  $(RUN_OPENROAD) -log $(@D)/eco_shift.log flow/eco.tcl
+$(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
+	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
 # FILL, FINAL DATABASE AND EXTRACTION
-FINISH_INPUT := $(if $(ECO),$(ECO_ODB),$(ROUTED_ODB))
+# The final database takes the ECO's result; ECO=0 finishes the routed
+# database as it is.
+ECO ?= 1
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTED_ODB))
 
 $(FINAL_DIR)/finish.sha1: $(FINISH_INPUT) FORCE
 	$(call route_stamp,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SESSION),FINISH)
