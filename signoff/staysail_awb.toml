@@ -57,8 +57,8 @@ uncertainty_ns = [0.008, 0.030]
 # scripts/power_sources.tcl on the final database.
 
 [power]
-sources.VDD = [["M9", 313.760, 1.000], ["M9", 313.760, 78.650], ["M9", 292.160, 1.000], ["M9", 292.160, 78.650], ["M9", 270.560, 1.000], ["M9", 270.560, 78.650], ["M9", 248.960, 1.000], ["M9", 248.960, 78.650], ["M9", 227.360, 1.000], ["M9", 227.360, 78.650], ["M9", 205.760, 1.000], ["M9", 205.760, 78.650], ["M9", 184.160, 1.000], ["M9", 184.160, 78.650], ["M9", 162.560, 1.000], ["M9", 162.560, 78.650], ["M9", 140.960, 1.000], ["M9", 140.960, 78.650], ["M9", 119.360, 1.000], ["M9", 119.360, 78.650], ["M9", 97.760, 1.000], ["M9", 97.760, 78.650], ["M9", 76.160, 1.000], ["M9", 76.160, 78.650], ["M9", 54.560, 1.000], ["M9", 54.560, 78.650], ["M9", 32.960, 1.000], ["M9", 32.960, 78.650], ["M9", 11.360, 1.000], ["M9", 11.360, 78.650]]
-sources.VSS = [["M9", 310.560, 1.000], ["M9", 310.560, 78.650], ["M9", 288.960, 1.000], ["M9", 288.960, 78.650], ["M9", 267.360, 1.000], ["M9", 267.360, 78.650], ["M9", 245.760, 1.000], ["M9", 245.760, 78.650], ["M9", 224.160, 1.000], ["M9", 224.160, 78.650], ["M9", 202.560, 1.000], ["M9", 202.560, 78.650], ["M9", 180.960, 1.000], ["M9", 180.960, 78.650], ["M9", 159.360, 1.000], ["M9", 159.360, 78.650], ["M9", 137.760, 1.000], ["M9", 137.760, 78.650], ["M9", 116.160, 1.000], ["M9", 116.160, 78.650], ["M9", 94.560, 1.000], ["M9", 94.560, 78.650], ["M9", 72.960, 1.000], ["M9", 72.960, 78.650], ["M9", 51.360, 1.000], ["M9", 51.360, 78.650], ["M9", 29.760, 1.000], ["M9", 29.760, 78.650], ["M9", 8.160, 1.000], ["M9", 8.160, 78.650]]
+sources.VDD = [["M9", 292.160, 1.000], ["M9", 292.160, 77.030], ["M9", 270.560, 1.000], ["M9", 270.560, 77.030], ["M9", 248.960, 1.000], ["M9", 248.960, 77.030], ["M9", 227.360, 1.000], ["M9", 227.360, 77.030], ["M9", 205.760, 1.000], ["M9", 205.760, 77.030], ["M9", 184.160, 1.000], ["M9", 184.160, 77.030], ["M9", 162.560, 1.000], ["M9", 162.560, 77.030], ["M9", 140.960, 1.000], ["M9", 140.960, 77.030], ["M9", 119.360, 1.000], ["M9", 119.360, 77.030], ["M9", 97.760, 1.000], ["M9", 97.760, 77.030], ["M9", 76.160, 1.000], ["M9", 76.160, 77.030], ["M9", 54.560, 1.000], ["M9", 54.560, 77.030], ["M9", 32.960, 1.000], ["M9", 32.960, 77.030], ["M9", 11.360, 1.000], ["M9", 11.360, 77.030]]
+sources.VSS = [["M9", 310.560, 1.000], ["M9", 310.560, 77.030], ["M9", 288.960, 1.000], ["M9", 288.960, 77.030], ["M9", 267.360, 1.000], ["M9", 267.360, 77.030], ["M9", 245.760, 1.000], ["M9", 245.760, 77.030], ["M9", 224.160, 1.000], ["M9", 224.160, 77.030], ["M9", 202.560, 1.000], ["M9", 202.560, 77.030], ["M9", 180.960, 1.000], ["M9", 180.960, 77.030], ["M9", 159.360, 1.000], ["M9", 159.360, 77.030], ["M9", 137.760, 1.000], ["M9", 137.760, 77.030], ["M9", 116.160, 1.000], ["M9", 116.160, 77.030], ["M9", 94.560, 1.000], ["M9", 94.560, 77.030], ["M9", 72.960, 1.000], ["M9", 72.960, 77.030], ["M9", 51.360, 1.000], ["M9", 51.360, 77.030], ["M9", 29.760, 1.000], ["M9", 29.760, 77.030], ["M9", 8.160, 1.000], ["M9", 8.160, 77.030]]
 
 # STRUCTURE
 
