@@ -32,9 +32,10 @@ those of ``make model``.
      - Selection combinational from ``test_mode``, ``scan_at_speed`` and
        ``scan_en``, with flops only on the pulse gate.
      - The three mode constraint sets under ``signoff run --early`` and the
-       full run, and the controller simulation (tests/occ/run.sh). Passed: the early run in all three modes (r03) and the controller
-       simulation, 122 core and 129 host pulses. The full run is not
-       yet made.
+       whole run, and the controller simulation (tests/occ/run.sh). Passed:
+       the early run in all three modes (r03), the sdc, constrained and
+       corners checks of the whole run in all three modes (r06, r07), and
+       the controller simulation, 122 core and 129 host pulses.
    * - 2
      - An error response at ring 0's head left its tag answered with no slot
        to drain, so it never became written. Ring 0 used up its 128 tags and
@@ -109,7 +110,10 @@ those of ``make model``.
      - Core sized as (synthesized area x 1.15 + taps + macros) / 0.54, about
        284 x 71 um, and fixed from the first routed run.
      - Floorplan check (scripts/check_floorplan.tcl), utilization on each
-       routed run. Passed at placement, 53.3% against 54% (r03). No routed run yet.
+       routed run. Passed at placement, 53.3% against 54% (r03). On the
+       first outline the final database reached 51.8% (r06), and the
+       outline was fixed from that run; on the fixed
+       outline r07 reached 53.9%, a pass.
    * - 9
      - A stock tree at 0.5 ps/um over the 290 um from the west pin to the
        east end, with the controller as first drawn, the leaves and the port
@@ -118,8 +122,13 @@ those of ``make model``.
      - Controller of an ICG and one selection stage, a scripted spine on M6
        and M7 with a double-width rule and strong buffers, and a budget of
        20 + 80 + 100 + 100 = 300 ps.
-     - Skew and insertion script on each tree run, per domain, mode and
-       corner. Not yet run: no clock tree has been built.
+     - Skew and insertion script (scripts/clock_report.tcl) on each tree
+       run, per domain, mode and corner. In r07, on
+       extracted parasitics, every insertion passes at FF and TT, and
+       core and fab skew pass everywhere. Host skew misses at SS (90.9 ps)
+       and TT (80.7 ps), and insertion at SS misses in func for core
+       (382.0 ps) and host (354.9 ps) and in shift for all three trees (up
+       to 411.2 ps). Open.
    * - 10
      - With one result per line each result also needed its own completion
        write. Serving them one after the other took three host cycles per
@@ -154,9 +163,11 @@ those of ``make model``.
      - minor
      - Budget and pin position stated. The tree closes near 305 ps with the
        pin at mid-edge.
-     - Placed timing report of that path. At placement with ideal clocks host_clk has +235.3 ps of slack (r03).
-       The tree is not built yet, so the figure of record is still
-       open.
+     - Timing of that path. At placement with ideal clocks host_clk has
+       +235.3 ps of slack (r03). With routed
+       trees and extracted parasitics the worst path from
+       ``host_wr_ready``, to a clock gate enable of the host writer, has
+       +9.9 ps at SS (r07), so the budget holds with little to spare.
    * - 14
      - Two pending lanes stacked need 67.2 um, more than the core height.
        Side by side, the outer lane's 210 pins faced the inner lane, whose M1
@@ -200,6 +211,7 @@ those of ``make model``.
      - major
      - Every crossing bounded at 800 ps (1000 - 80 - 80 = 840, rounded down)
        with ``set_false_path -hold``.
-     - The sdc and constrained checks of ``signoff`` timing, and the early
-       run in CI. Passed in the early run on the placed database in every mode (r03, and
-       in CI).
+     - The sdc, constrained and exceptions checks of ``signoff``, and the
+       early run in CI. Passed in the early run on the placed database in
+       every mode (r03, and in CI) and in the whole run on the routed
+       database (r06, r07).

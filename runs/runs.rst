@@ -13,6 +13,9 @@ r01    5b1bec4  32           placement       +0.3 / met (ps)    0          .    
 r02    60a77e2  24 and 28    bench only      .                  .          .     .         .      .           .
 r03    481420e  28           placement       +25.0 / +235.3     0          .     .         .      10,444 syn  53,127
 r04    r04      28           global route    -80.4 (SS, all)    -357.5     -27   0         .      .           63,532
+r05    cfe3919  28           detailed route  -15.5 (SS, all)    -127.4     -16   0         15     .           57,131
+r06    da5870b  28           final, no ECO   -45.7 (SS, all)    -773.2     -87   0         0      10,114 fin  56,631
+r07    304a0c4  28           final, ECO      -7.4 (SS, all)     -13.7      -3    0         0      10,139 fin  56,829
 =====  =======  ===========  ==============  =================  =========  ====  ========  =====  ==========  =======
 
 A dot means the stage that gives the figure was not reached. Area is the
@@ -21,7 +24,11 @@ database, taps and fillers aside where the tool separates them.
 
 In r04 the timing is the worst over all groups with estimated parasitics
 (hold at FF), and the commit is the one that adds its record, because the
-tree and routing scripts were still changing during the run.
+tree and routing scripts were still changing during the run. From r05 on
+the timing is extracted (r05 before its ECO), hold is the worst over the
+three modes at SS and FF, and "fin" is the cell area on the final
+database, taps, fillers and macros aside.
 
 Records: ``r01_trial.rst``, ``r02_open_lines.rst``, ``r03_placed.rst``,
-``r04_trees.rst``.
+``r04_trees.rst``, ``r05_routed.rst``, ``r06_routed.rst``,
+``r07_signoff.rst``.
