@@ -142,8 +142,15 @@ set scan_domains {
 # POWER GRID
 set supply_pin_layer M9
 set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 6.0}
+# Each register file takes about 7 mW at sign-off (Liberty's 5.1 mW and the
+# 2 mW added for it), most of the block's power on 2% of its area. With
+# M8 and M9 at 21.6 um and the files fed through M6 alone, the drop was
+# 5.9% (r07), so the upper straps are denser and the macro grid reaches
+# M7 (2.2% in a trial grid on r07's placement).
+set m8_strap {width 1.8 spacing 1.6 pitch 10.8 offset 4.0}
+set m9_strap {width 1.8 spacing 1.6 pitch 10.8 offset 6.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.6}
+set macro_m7_strap {width 0.544 spacing 0.544 pitch 2.7 offset 1.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -151,6 +158,10 @@ set cut_pitch_m8_m9 0.114
 set place_density 0.60
 set place_pad 1
 set port_buffer BUFx4_ASAP7_75t_L
+# The mode inputs reach both controllers and every clock gate's select
+# across the block. They are constant in each mode, so repair leaves their
+# nets alone, and a BUFx4 gave 364 ps of slew at SS (r07).
+set mode_port_buffer BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR
 # Setup is repaired to a margin, since legalization after repair gives

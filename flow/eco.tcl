@@ -23,10 +23,10 @@ estimate_parasitics -placement
 # Only new and resized cells may move. Setup repair sizes cells, swaps
 # pins and changes threshold only: buffer removal crashed in its slew
 # estimate, and rebuffering stopped with RSZ-0074 on a net whose global
-# route missed pins (r06). Slew repair keeps a 10% margin, since r06's
+# route missed pins (r06). Slew repair keeps a 20% margin, since r06's
 # sign-off found 121 pins over the 320 ps limit at SS where the flow's
-# estimate found 28. Shift mode, where both trees hang on scan_clk,
-# repairs hold on what func left.
+# estimate found 28, and r07's still found 12 with a 10% margin. Shift
+# mode, where both trees hang on scan_clk, repairs hold on what func left.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -40,12 +40,12 @@ foreach mode {func shift} {
     }
     timing_summary "Routed timing before the ECO, $mode mode"
     if {$mode eq "func"} {
-        repair_design -slew_margin 10 -max_utilization $route_max_utilization
-        repair_timing -setup -setup_margin 0 -repair_tns 100 \
+        repair_design -slew_margin 20 -max_utilization $route_max_utilization
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
             -skip_buffer_removal -skip_buffering -skip_gate_cloning \
             -max_utilization $route_max_utilization
     }
-    repair_timing -hold -hold_margin 0 -max_utilization $route_max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $route_max_utilization
     timing_summary "Estimated timing after the ECO's repair, $mode mode"
 }
 

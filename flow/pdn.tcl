@@ -30,12 +30,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
 # The register files take their supply on horizontal M4 bars across the
-# body, which M5 straps over each macro join to the M6 straps above.
+# body. M5 straps over each macro join them to the M6 straps above, and
+# M7 straps over it carry their current up to M8.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -orient {R0 MY} -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+foreach {layer strap} [list M5 $macro_m5_strap M7 $macro_m7_strap] {
+    add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+        -offset [dict get $strap offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -9,7 +9,8 @@ remove_buffers
 buffer_ports
 foreach port {test_mode scan_en scan_at_speed} {
     set net [[$block findBTerm $port] getNet]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_buffer
+    set master [expr {$port eq "scan_en" ? $port_buffer : $mode_port_buffer}]
+    insert_buffer -net [$net getName] -buffer_cell $master -buffer_name ${port}_buffer
 }
 
 # GLOBAL PLACEMENT

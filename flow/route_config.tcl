@@ -9,7 +9,9 @@ set fab_domain {root u_fab_clock_mux.u_select net fab_gclk}
 set clock_layer M5
 set host_controller_pattern {u_host_occ.*}
 set host_controller_height 6.0
-set buffered_clock_ports {scan_clk}
+# Every clock port drives a strong buffer at its pin, the tree's first
+# stage, so no register hangs on a port.
+set buffered_clock_ports {scan_clk core_clk host_clk}
 # Each spine is a binary tree of equal branches along the block, so every
 # tap sees the same wire and the same number of buffers.
 set spine_levels 2
@@ -26,11 +28,12 @@ set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 set clock_gate_group_loads 20
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
-# The rule widens only M6 and M7. In r05 double-width segments that the
-# router took down to M5 near the spine's first buffers left all 15 of its
-# remaining violations (M5 rectangle-only rule); M4 and M5 keep double
-# spacing at the default width.
-set spine_ndr {name clock_spine width {M6:M7 *2} spacing {M4:M7 *2}}
+# The rule widens only M6 and M7, to three times the minimum width, since
+# the deck forbids even multiples there (r07: M6.W.3 and M7.W.3). In r05
+# wide segments that the router took down to M5 near the spine's first
+# buffers left all 15 of its remaining violations (M5 rectangle-only
+# rule), so M4 and M5 keep double spacing at the default width.
+set spine_ndr {name clock_spine width {M6:M7 *3} spacing {M4:M7 *2}}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set sink_cluster_size 20
@@ -57,6 +60,10 @@ set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t
 # in the block needed a buffer.
 set hold_margin 5
 set route_setup_margin 10
+# The ECO's fresh route gave back up to 7.4 ps of setup and 3 ps of hold
+# against its estimate (r07), so it repairs to these margins.
+set eco_setup_margin 10
+set eco_hold_margin 5
 set hold_max_buffer_percent 20
 set route_max_utilization 70
 

@@ -162,8 +162,28 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# The RTL ties scan_out low, so each port's tie cell gives way to a buffer
-# from the chain's last flop.
+# Each scan input drives a port buffer beside its pin. The RTL ties
+# scan_out low, so each port's tie cell gives way to a buffer from the
+# chain's last flop.
+proc input_buffer {name master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set margin [expr {[$block getDbUnitsPerMicron] * 2}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set index [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master ${index}_buffer]
+    set output [odb::dbNet_create $block ${index}_net]
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+set input_cell [$db findMaster $port_buffer]
 set buffer_cell [$db findMaster $scan_out_buffer]
 set chain_file [open $::env(FLOW_SCAN_CHAINS) w]
 set order_file [open $::env(FLOW_SCAN_ORDER) w]
@@ -172,7 +192,8 @@ puts $order_file "chain\tposition\tinstance"
 set chain 0
 foreach item $orders {
     lassign $item domain order
-    set previous [port_net "scan_in\[$chain\]"]
+    port_net "scan_in\[$chain\]"
+    set previous [input_buffer "scan_in\[$chain\]" $input_cell]
     set position 0
     foreach inst $order {
         [$inst findITerm SI] connect $previous

@@ -57,8 +57,8 @@ uncertainty_ns = [0.008, 0.030]
 # scripts/power_sources.tcl on the final database.
 
 [power]
-sources.VDD = [["M9", 292.160, 1.000], ["M9", 292.160, 77.030], ["M9", 270.560, 1.000], ["M9", 270.560, 77.030], ["M9", 248.960, 1.000], ["M9", 248.960, 77.030], ["M9", 227.360, 1.000], ["M9", 227.360, 77.030], ["M9", 205.760, 1.000], ["M9", 205.760, 77.030], ["M9", 184.160, 1.000], ["M9", 184.160, 77.030], ["M9", 162.560, 1.000], ["M9", 162.560, 77.030], ["M9", 140.960, 1.000], ["M9", 140.960, 77.030], ["M9", 119.360, 1.000], ["M9", 119.360, 77.030], ["M9", 97.760, 1.000], ["M9", 97.760, 77.030], ["M9", 76.160, 1.000], ["M9", 76.160, 77.030], ["M9", 54.560, 1.000], ["M9", 54.560, 77.030], ["M9", 32.960, 1.000], ["M9", 32.960, 77.030], ["M9", 11.360, 1.000], ["M9", 11.360, 77.030]]
-sources.VSS = [["M9", 310.560, 1.000], ["M9", 310.560, 77.030], ["M9", 288.960, 1.000], ["M9", 288.960, 77.030], ["M9", 267.360, 1.000], ["M9", 267.360, 77.030], ["M9", 245.760, 1.000], ["M9", 245.760, 77.030], ["M9", 224.160, 1.000], ["M9", 224.160, 77.030], ["M9", 202.560, 1.000], ["M9", 202.560, 77.030], ["M9", 180.960, 1.000], ["M9", 180.960, 77.030], ["M9", 159.360, 1.000], ["M9", 159.360, 77.030], ["M9", 137.760, 1.000], ["M9", 137.760, 77.030], ["M9", 116.160, 1.000], ["M9", 116.160, 77.030], ["M9", 94.560, 1.000], ["M9", 94.560, 77.030], ["M9", 72.960, 1.000], ["M9", 72.960, 77.030], ["M9", 51.360, 1.000], ["M9", 51.360, 77.030], ["M9", 29.760, 1.000], ["M9", 29.760, 77.030], ["M9", 8.160, 1.000], ["M9", 8.160, 77.030]]
+sources.VDD = [["M9", 303.160, 1.000], ["M9", 303.160, 77.030], ["M9", 292.360, 1.000], ["M9", 292.360, 77.030], ["M9", 281.560, 1.000], ["M9", 281.560, 77.030], ["M9", 270.760, 1.000], ["M9", 270.760, 77.030], ["M9", 259.960, 1.000], ["M9", 259.960, 77.030], ["M9", 249.160, 1.000], ["M9", 249.160, 77.030], ["M9", 238.360, 1.000], ["M9", 238.360, 77.030], ["M9", 227.560, 1.000], ["M9", 227.560, 77.030], ["M9", 216.760, 1.000], ["M9", 216.760, 77.030], ["M9", 205.960, 1.000], ["M9", 205.960, 77.030], ["M9", 195.160, 1.000], ["M9", 195.160, 77.030], ["M9", 184.360, 1.000], ["M9", 184.360, 77.030], ["M9", 173.560, 1.000], ["M9", 173.560, 77.030], ["M9", 162.760, 1.000], ["M9", 162.760, 77.030], ["M9", 151.960, 1.000], ["M9", 151.960, 77.030], ["M9", 141.160, 1.000], ["M9", 141.160, 77.030], ["M9", 130.360, 1.000], ["M9", 130.360, 77.030], ["M9", 119.560, 1.000], ["M9", 119.560, 77.030], ["M9", 108.760, 1.000], ["M9", 108.760, 77.030], ["M9", 97.960, 1.000], ["M9", 97.960, 77.030], ["M9", 87.160, 1.000], ["M9", 87.160, 77.030], ["M9", 76.360, 1.000], ["M9", 76.360, 77.030], ["M9", 65.560, 1.000], ["M9", 65.560, 77.030], ["M9", 54.760, 1.000], ["M9", 54.760, 77.030], ["M9", 43.960, 1.000], ["M9", 43.960, 77.030], ["M9", 33.160, 1.000], ["M9", 33.160, 77.030], ["M9", 22.360, 1.000], ["M9", 22.360, 77.030], ["M9", 11.560, 1.000], ["M9", 11.560, 77.030]]
+sources.VSS = [["M9", 310.560, 1.000], ["M9", 310.560, 77.030], ["M9", 299.760, 1.000], ["M9", 299.760, 77.030], ["M9", 288.960, 1.000], ["M9", 288.960, 77.030], ["M9", 278.160, 1.000], ["M9", 278.160, 77.030], ["M9", 267.360, 1.000], ["M9", 267.360, 77.030], ["M9", 256.560, 1.000], ["M9", 256.560, 77.030], ["M9", 245.760, 1.000], ["M9", 245.760, 77.030], ["M9", 234.960, 1.000], ["M9", 234.960, 77.030], ["M9", 224.160, 1.000], ["M9", 224.160, 77.030], ["M9", 213.360, 1.000], ["M9", 213.360, 77.030], ["M9", 202.560, 1.000], ["M9", 202.560, 77.030], ["M9", 191.760, 1.000], ["M9", 191.760, 77.030], ["M9", 180.960, 1.000], ["M9", 180.960, 77.030], ["M9", 170.160, 1.000], ["M9", 170.160, 77.030], ["M9", 159.360, 1.000], ["M9", 159.360, 77.030], ["M9", 148.560, 1.000], ["M9", 148.560, 77.030], ["M9", 137.760, 1.000], ["M9", 137.760, 77.030], ["M9", 126.960, 1.000], ["M9", 126.960, 77.030], ["M9", 116.160, 1.000], ["M9", 116.160, 77.030], ["M9", 105.360, 1.000], ["M9", 105.360, 77.030], ["M9", 94.560, 1.000], ["M9", 94.560, 77.030], ["M9", 83.760, 1.000], ["M9", 83.760, 77.030], ["M9", 72.960, 1.000], ["M9", 72.960, 77.030], ["M9", 62.160, 1.000], ["M9", 62.160, 77.030], ["M9", 51.360, 1.000], ["M9", 51.360, 77.030], ["M9", 40.560, 1.000], ["M9", 40.560, 77.030], ["M9", 29.760, 1.000], ["M9", 29.760, 77.030], ["M9", 18.960, 1.000], ["M9", 18.960, 77.030], ["M9", 8.160, 1.000], ["M9", 8.160, 77.030]]
 
 # STRUCTURE
 
