@@ -631,6 +631,15 @@ module staysail_awb_tb;
   int   fab_quiet = 0;                     // fab cycles since fab_rst_n was last low
   bit   register_errors_allowed = 1;
   event ahb_address_done;
+  bit   ahb_idle_deferred = 0;
+  string ahb_idle_fault = "";
+
+  // While the scan case looks for stitched chains, the first fault is kept, and reported only if the
+  // design turns out to have none, because a chain through the slave scrambles it in shift.
+  function automatic void ahb_idle_failed(string text);
+    if (!ahb_idle_deferred) fail(text);
+    else if (ahb_idle_fault == "") ahb_idle_fault = $sformatf("%s (at %0.3f ns, during the scan chain search)", text, $realtime);
+  endfunction
 
   initial begin : fab_monitor
     forever begin
@@ -639,8 +648,8 @@ module staysail_awb_tb;
       else if (fab_quiet < 1000000) fab_quiet++;
       #(FAB_PERIOD * 0.8);
       if (ahb_checks_on && fab_quiet >= 4 && !ahb_data_phase) begin
-        if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("HREADYOUT or HRESP is unknown");
-        else if (!ahb_hreadyout || ahb_hresp) fail("AHB slave is not OKAY and ready with no transfer in its data phase");
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) ahb_idle_failed("HREADYOUT or HRESP is unknown");
+        else if (!ahb_hreadyout || ahb_hresp) ahb_idle_failed("AHB slave is not OKAY and ready with no transfer in its data phase");
       end
     end
   end
@@ -1423,6 +1432,90 @@ module staysail_awb_tb;
     return -1;
   endfunction
 
+  // SCAN CHAINS
+  // In RTL scan_out is tied low and scan_en only selects the clocks. A netlist with stitched chains
+  // shifts every scan flop from scan_in to scan_out instead, which replaces the functional state.
+  localparam int SCAN_CHAINS = 16;
+  localparam int CHAIN_LIMIT = 1100;       // 1,000 flops planned, 10% over allowed by the floorplan check
+  localparam int FLUSH_EDGES = CHAIN_LIMIT + 20;
+
+  bit chains_stitched = 0;
+
+  // Edges after which each scan_out bit first left its value from before the flush, or 0 if it never did.
+  task automatic scan_flush(input bit value, input int edges, input bit stop_when_all_moved,
+                            output int moved [SCAN_CHAINS], output bit [SCAN_CHAINS-1:0] moved_back);
+    bit [SCAN_CHAINS-1:0] start;
+    bit [SCAN_CHAINS-1:0] seen;
+    @(negedge scan_clk);
+    #1.0;
+    scan_in = {SCAN_CHAINS{value}};
+    start = scan_out;
+    seen = '0;
+    moved_back = '0;
+    foreach (moved[chain]) moved[chain] = 0;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      @(posedge scan_clk);
+      #1.0;
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (!seen[chain] && scan_out[chain] != start[chain]) begin
+          seen[chain] = 1'b1;
+          moved[chain] = edge_count;
+        end else if (seen[chain] && scan_out[chain] == start[chain]) begin
+          moved_back[chain] = 1'b1;
+        end
+      end
+      if (stop_when_all_moved && &seen) return;
+    end
+  endtask
+
+  // A flush of zeros longer than any chain, then ones: in RTL scan_out never moves. On a stitched netlist
+  // every chain must pass both values end to end, and its length in edges must be the same both times.
+  task automatic find_chains();
+    int ones_moved [SCAN_CHAINS];
+    int zeros_moved [SCAN_CHAINS];
+    bit [SCAN_CHAINS-1:0] ones_back;
+    bit [SCAN_CHAINS-1:0] zeros_back;
+    int shortest;
+    int longest;
+    string lengths;
+
+    ahb_idle_fault = "";
+    ahb_idle_deferred = 1;
+    scan_flush(1'b0, FLUSH_EDGES, 1'b0, zeros_moved, zeros_back);
+    scan_flush(1'b1, FLUSH_EDGES, 1'b1, ones_moved, ones_back);
+    chains_stitched = 0;
+    foreach (ones_moved[chain]) if (ones_moved[chain] != 0) chains_stitched = 1;
+    ahb_idle_deferred = 0;
+    if (!chains_stitched) begin
+      if (ahb_idle_fault != "") fail(ahb_idle_fault);
+      return;
+    end
+
+    // the slave stays scrambled until the full reset at the end of the scan case
+    ahb_checks_on = 0;
+    scan_flush(1'b0, FLUSH_EDGES, 1'b1, zeros_moved, zeros_back);
+    shortest = FLUSH_EDGES;
+    longest = 0;
+    lengths = "";
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      if (ones_moved[chain] == 0) begin
+        fail($sformatf("scan_out[%0d] did not move within %0d scan_clk edges of a flush of ones", chain, FLUSH_EDGES));
+      end else if (zeros_moved[chain] == 0) begin
+        fail($sformatf("scan_out[%0d] did not move within %0d scan_clk edges of a flush of zeros", chain, FLUSH_EDGES));
+      end else if (ones_moved[chain] != zeros_moved[chain]) begin
+        fail($sformatf("scan chain %0d measured %0d edges long with ones and %0d with zeros", chain, ones_moved[chain], zeros_moved[chain]));
+      end else if (ones_moved[chain] > CHAIN_LIMIT) begin
+        fail($sformatf("scan chain %0d is %0d flops long, over the limit of %0d", chain, ones_moved[chain], CHAIN_LIMIT));
+      end
+      if (ones_back[chain] || zeros_back[chain]) fail($sformatf("scan_out[%0d] moved back during a constant flush", chain));
+      shortest = ones_moved[chain] < shortest ? ones_moved[chain] : shortest;
+      longest = ones_moved[chain] > longest ? ones_moved[chain] : longest;
+      lengths = {lengths, $sformatf(" %0d", ones_moved[chain])};
+    end
+    $display("scan chains stitched, %0d to %0d flops, in edges per chain:%s", shortest, longest, lengths);
+    $display("scan case on stitched chains: tag and line write counts per shift edge and per capture trigger, the AHB idle check and the scan_out low check are skipped, because shifting replaces the functional state; a full reset follows");
+  endtask
+
   // Core and host progress seen at the ports: tags allocated and line writes accepted so far. With
   // host_wr_ready held high, a line write leaves every second host cycle.
   int scan_tags = 0;
@@ -1445,8 +1538,10 @@ module staysail_awb_tb;
     #10.0;
     scan_trigger = 1'b0;
     scan_progress(tags, writes);
-    if (tags - scan_tags != 2) fail($sformatf("%s: %0d core tags allocated by one capture trigger, 2 expected", text, tags - scan_tags));
-    if (writes - scan_writes != 1) fail($sformatf("%s: %0d line writes accepted for one capture trigger, 1 expected", text, writes - scan_writes));
+    if (!chains_stitched) begin
+      if (tags - scan_tags != 2) fail($sformatf("%s: %0d core tags allocated by one capture trigger, 2 expected", text, tags - scan_tags));
+      if (writes - scan_writes != 1) fail($sformatf("%s: %0d line writes accepted for one capture trigger, 1 expected", text, writes - scan_writes));
+    end
     scan_tags = tags;
     scan_writes = writes;
     expect_quiet(14.0, "after a capture trigger");
@@ -1462,11 +1557,11 @@ module staysail_awb_tb;
       @(posedge scan_clk);
       #1.0;
       scan_progress(tags, writes);
-      if (tags - scan_tags != 1) fail($sformatf("%s: %0d core tags allocated by one scan_clk edge, 1 expected", text, tags - scan_tags));
+      if (!chains_stitched && tags - scan_tags != 1) fail($sformatf("%s: %0d core tags allocated by one scan_clk edge, 1 expected", text, tags - scan_tags));
       scan_tags = tags;
       scan_writes = writes;
     end
-    if (scan_writes - writes_before != edges / 2) begin
+    if (!chains_stitched && scan_writes - writes_before != edges / 2) begin
       fail($sformatf("%s: %0d line writes accepted over %0d scan_clk edges, %0d expected", text, scan_writes - writes_before, edges, edges / 2));
     end
   endtask
@@ -1500,11 +1595,16 @@ module staysail_awb_tb;
     data[49:48] = 2'd1;
     data[47:3] = address[47:3];
 
-    // at-speed mode, shifting first: each scan_clk edge clocks both domains
+    // shift with the data ports idle, looking for stitched chains
     wait_clocks_low();
     test_mode = 1'b1;
     scan_at_speed = 1'b1;
     scan_en = 1'b1;
+    find_chains();
+
+    // at-speed mode, shifting first: each scan_clk edge clocks both domains
+    @(negedge scan_clk);
+    #1.0;
     desc_data = data;
     desc_valid = 1'b1;
     host_wr_ready = 1'b1;
@@ -1545,7 +1645,7 @@ module staysail_awb_tb;
     scan_at_speed = 1'b1;
     expect_quiet(30.0, "entering capture from shift mode");
     capture_trigger("capture after shift mode");
-    if (scan_out != 16'h0) fail("scan_out is not low in RTL");
+    if (!chains_stitched && scan_out != 16'h0) fail("scan_out is not low in RTL");
 
     // back to functional mode through a host reset, since the bench did not follow the scan traffic
     desc_valid = 1'b0;
@@ -1557,10 +1657,22 @@ module staysail_awb_tb;
     ahb_unlock();
     host_stalled = 0;
     assert_reset(1);
+
+    // Stitched chains also shifted through the AHB slave, which only fab_rst_n clears, so every reset is
+    // taken.
+    if (chains_stitched) begin
+      assert_reset(0);
+      assert_reset(2);
+      ahb_checks_on = 1;
+    end
     run_core(10);
     previous_valid = 0;
     pins_direct = 0;
     run_core(20);
+    if (chains_stitched) begin
+      release_reset(2);
+      release_reset(0);
+    end
     release_reset(1);
     transport_on = 1;
     recover_after_reset();
@@ -1606,7 +1718,7 @@ module staysail_awb_tb;
   endtask
 
   task automatic test_host_reset();
-    watchdog_ns = 25000.0;
+    watchdog_ns = 60000.0;
     start_block(4'd8, 4'd7, 4'd8, 4'd7);
     scan_clock_case();
     traffic_mode = TRAFFIC_MIXED;
