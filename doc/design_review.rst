@@ -34,7 +34,7 @@ those of ``make model``.
      - The three mode constraint sets under ``signoff run --early`` and the
        whole run, and the controller simulation (tests/occ/run.sh). Passed:
        the early run in all three modes (r03), the sdc, constrained and
-       corners checks of the whole run in all three modes (r06, r07), and
+       corners checks of the whole run in all three modes (r06, r07, r08), and
        the controller simulation, 122 core and 129 host pulses.
    * - 2
      - An error response at ring 0's head left its tag answered with no slot
@@ -113,7 +113,7 @@ those of ``make model``.
        routed run. Passed at placement, 53.3% against 54% (r03). On the
        first outline the final database reached 51.8% (r06), and the
        outline was fixed from that run; on the fixed
-       outline r07 reached 53.9%, a pass.
+       outline r07 reached 53.9% and r08 54.3%, both passes.
    * - 9
      - A stock tree at 0.5 ps/um over the 290 um from the west pin to the
        east end, with the controller as first drawn, the leaves and the port
@@ -123,12 +123,13 @@ those of ``make model``.
        and M7 with a double-width rule and strong buffers, and a budget of
        20 + 80 + 100 + 100 = 300 ps.
      - Skew and insertion script (scripts/clock_report.tcl) on each tree
-       run, per domain, mode and corner. In r07, on
-       extracted parasitics, every insertion passes at FF and TT, and
-       core and fab skew pass everywhere. Host skew misses at SS (90.9 ps)
-       and TT (80.7 ps), and insertion at SS misses in func for core
-       (382.0 ps) and host (354.9 ps) and in shift for all three trees (up
-       to 411.2 ps). Open.
+       run, per domain, mode and corner. In r08, on
+       extracted parasitics, skew passes for every domain in every mode
+       and corner (host 64.9 ps at SS, against 90.9 ps in r07), and every
+       insertion passes at FF and TT. Insertion at SS misses for core
+       (377.9 ps in func, 389.4 ps in capture) and fab (361.2 ps in func),
+       and in shift for all three trees (up to 389.4 ps); host passes in
+       func (332.2 ps) and capture (342.6 ps). Open.
    * - 10
      - With one result per line each result also needed its own completion
        write. Serving them one after the other took three host cycles per
@@ -167,7 +168,8 @@ those of ``make model``.
        +235.3 ps of slack (r03). With routed
        trees and extracted parasitics the worst path from
        ``host_wr_ready``, to a clock gate enable of the host writer, has
-       +9.9 ps at SS (r07), so the budget holds with little to spare.
+       +9.9 ps at SS (r07), so the budget holds with little to spare. In
+       r08 every setup path of the block meets at SS (+0.3 ps worst).
    * - 14
      - Two pending lanes stacked need 67.2 um, more than the core height.
        Side by side, the outer lane's 210 pins faced the inner lane, whose M1
@@ -214,4 +216,4 @@ those of ``make model``.
      - The sdc, constrained and exceptions checks of ``signoff``, and the
        early run in CI. Passed in the early run on the placed database in
        every mode (r03, and in CI) and in the whole run on the routed
-       database (r06, r07).
+       database (r06, r07, r08).

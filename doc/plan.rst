@@ -559,6 +559,14 @@ with the kit's lower grid joined to them, and the macros are fed on their M4
 pins. The static drop must stay within 3% per rail with 2 mW taken for each
 macro at full rate.
 
+We size the grid for the register files, which draw most of the block's
+current on a small area. Sign-off adds the 2 mW to each file's Liberty
+power (5.1 mW in the workload), so each file takes about 7.3 mW there.
+M8 and M9 straps are 1.8 um wide at a 10.8 um pitch, and each file has
+M5 straps at 1.35 um and M7 straps at 2.7 um over it, which carry its
+current up to M8. With M8 and M9 at 21.6 um and the files fed through M6
+alone, the drop was 5.9% (r07); the grid above gave 2.2% (r08).
+
 There are 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by
 location in the layout and each inside one clock domain. The number of chains
 in each domain follows its flop count, and the split is recorded in runs/ from
