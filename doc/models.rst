@@ -232,18 +232,24 @@ Each counterexample below was found with the rule as first written. The
 model now carries the fix, and the bench case named should reproduce the
 failure on the RTL.
 
-Of these bench cases, the held write across a core reset (M1) is in
-``+test=core_reset``, and the retire request that must wait ``RETIRE_WAIT``
-cycles after the head result (P2) is checked in ``+test=registers``. The
-cases for M2, P1, P3 and P4 are not yet written as directed bench cases.
-The RTL follows the fixed rule for M1 (a held write returns no slot) and P3
-(the line queue entry lands one edge after the last merge write of its line
-is in the RAM), and P1 and M2 are settled in doc/interface.rst. P4 is not
-fixed in the RTL: the CAM frees a drained slot one cycle before the retire
-unit marks its tags written, so a retire request made in that cycle can
-close a reused slot's new line early. That costs an extra line write and can
-cut a line short of the closing rules in doc/interface.rst; it stays listed
-as open until the CAM frees the slot at the edge that marks the tags.
+The held write across a core reset (M1) and the held completion write that
+software finds in a queue cleared too early (M2) are checked in
+``+test=core_reset``. The response taken at the edge that allocates its
+sequence (P1) is in ``+test=duplicates``, with a second one taken an edge
+earlier, which must be dropped. In the RTL a descriptor waits one cycle in
+the ingress buffer, so the allocating edge is the one where the sequence's
+``desc_tag_valid`` rises, and the bench aims the response at that edge. The
+retire request that must wait ``RETIRE_WAIT`` cycles after the head result
+(P2) and the lines filled by results on consecutive edges (P3) are checked
+in ``+test=registers``. The case for P4 is not yet written. The RTL follows
+the fixed rule for M1 (a held write returns no slot) and P3 (the line queue
+entry lands one edge after the last merge write of its line is in the RAM),
+and P1 and M2 are settled in doc/interface.rst. P4 is not fixed in the RTL:
+the CAM frees a drained slot one cycle before the retire unit marks its tags
+written, so a retire request made in that cycle can close a reused slot's
+new line early. That costs an extra line write and can cut a line short of
+the closing rules in doc/interface.rst; it stays listed as open until the
+CAM frees the slot at the edge that marks the tags.
 
 **M1. A held result line returns its slot after a core reset.** In 7 steps
 one result merges into slot 1, the line closes and is presented, the host

@@ -346,6 +346,9 @@ module staysail_awb_tb;
   // CORE DOMAIN
 
   longint core_cycle = 0;
+  longint descriptor_edge = -1;            // core edges of the last descriptor transfer, tag and response transfer
+  longint tag_edge = -1;
+  longint response_edge = -1;
 
   function automatic void tag_arrived(bit [17:0] tag);
     awb_operation operation;
@@ -358,33 +361,31 @@ module staysail_awb_tb;
     end
   endfunction
 
-  function automatic void response_arrived(bit lost);
+  function automatic void response_arrived(bit [127:0] data, int distance, longint original, longint taken_edge, bit lost);
     bit [1:0] ring;
     bit [15:0] seq;
     bit [127:0] copy;
     response_class_t outcome;
     issued_t entry;
-    longint taken_edge;
-    taken_edge = core_cycle + 1;
-    ring = response_current[81:80];
-    seq = response_current[79:64];
-    outcome = model.response_taken(ring, seq, response_current[82], response_current[63:0], lost);
+    ring = data[81:80];
+    seq = data[79:64];
+    outcome = model.response_taken(ring, seq, data[82], data[63:0], lost);
     responses_taken++;
     if (measure_responses) begin
       if (measure_first < 0) measure_first = taken_edge;
       measure_last = taken_edge;
       measure_count++;
     end
-    if (response_distance > 0) begin
+    if (distance > 0) begin
       exact_duplicates_taken++;
-      if (taken_edge - response_original != response_distance) begin
-        fail($sformatf("duplicate meant %0d cycles behind its original was taken %0d behind", response_distance, taken_edge - response_original));
+      if (taken_edge - original != distance) begin
+        fail($sformatf("duplicate meant %0d cycles behind its original was taken %0d behind", distance, taken_edge - original));
       end
     end
     if (outcome == RESPONSE_RESULT || outcome == RESPONSE_ERROR) begin
       for (int index = 0; index < duplicate_watch.size(); index++) begin
         if (duplicate_watch[index].ring == ring && duplicate_watch[index].seq == seq) begin
-          copy = make_response(ring, seq, response_current[82], new_result());
+          copy = make_response(ring, seq, data[82], new_result());
           inject(copy, taken_edge + duplicate_watch[index].distance, duplicate_watch[index].distance, taken_edge);
           duplicate_watch.delete(index);
           break;
@@ -399,8 +400,19 @@ module staysail_awb_tb;
       answered_recent.push_back(entry);
       if (answered_recent.size() > 64) void'(answered_recent.pop_front());
     end
-    response_presented = 0;
-    response_distance = 0;
+  endfunction
+
+  // A response for a sequence that is taken but not yet tagged is judged one sample later, after the tag of the
+  // next edge, because its window is the one in the cycle after the edge that took it.
+  bit         early_waiting = 0;
+  bit [127:0] early_response;
+  longint     early_edge;
+
+  function automatic bit awaits_tag(bit [127:0] data);
+    foreach (model.untagged[index]) begin
+      if (!model.untagged[index].lost && model.untagged[index].ring == data[81:80] && model.untagged[index].seq == data[79:64]) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void plan_descriptor();
@@ -474,15 +486,33 @@ module staysail_awb_tb;
     end
     desc_fire = desc_valid && desc_ready;
     resp_fire = resp_valid && resp_ready;
-    if (outputs_judged && desc_tag_valid) tag_arrived(desc_tag);
+    if (outputs_judged && desc_tag_valid) begin
+      tag_arrived(desc_tag);
+      tag_edge = core_cycle;
+    end
+    if (early_waiting) begin
+      early_waiting = 0;
+      response_arrived(early_response, 0, 0, early_edge, 1'b0);
+    end
     if (desc_fire) begin
       model.descriptor_taken(descriptor_current.ring, descriptor_current.address, lost);
       descriptor_presented = 0;
       descriptors_taken++;
+      descriptor_edge = core_cycle + 1;
     end
     if (resp_valid && !resp_ready && core_side_reset_n) responses_refused++;
-    if (resp_fire) response_arrived(lost);
-    else if (measure_responses && measure_first >= 0 && !resp_valid) measure_starved++;
+    if (resp_fire) begin
+      response_edge = core_cycle + 1;
+      if (!lost && awaits_tag(response_current)) begin
+        early_waiting = 1;
+        early_response = response_current;
+        early_edge = core_cycle + 1;
+      end else begin
+        response_arrived(response_current, response_distance, response_original, core_cycle + 1, lost);
+      end
+      response_presented = 0;
+      response_distance = 0;
+    end else if (measure_responses && measure_first >= 0 && !resp_valid) measure_starved++;
     plan_descriptor();
     plan_response();
   endfunction
@@ -1681,9 +1711,63 @@ module staysail_awb_tb;
 
   // RESETS
 
+  // An error answer at ring 0's head has its record line held by the host through a core reset. Software
+  // clears ring 0 and sets CTRL.ENABLE while the write still waits, and once the host takes the write it finds
+  // the record of an operation that the reset lost. Clearing the queue again after the write was accepted
+  // leaves it empty.
+  task automatic held_record_case();
+    bit [15:0] seq;
+    bit [47:0] address;
+    bit [63:0] record;
+    int held_before;
+
+    // record line of an error answer, held by the host
+    seq = issue(2'd0, fresh_line(0));
+    wait_all_tagged();
+    host_stalled = 1;
+    respond(2'd0, seq, 1'b1);
+    for (int cycle = 0; cycle < 2000 && !(host_wr_valid && host_wr_kind); cycle++) @(posedge host_clk);
+    if (!(host_wr_valid && host_wr_kind)) fail("no completion write appeared while host_wr_ready was held low");
+    repeat (5) @(posedge host_clk);
+    held_before = held_writes;
+    assert_reset(0);
+    consumer_stop();
+    repeat (20) @(posedge host_clk);
+    release_reset(0);
+
+    // software clears ring 0 and enables while the write waits
+    program_rings();
+    reg_write(CTRL_ADDRESS, 32'h1);
+    register_errors_allowed = 0;
+    if (!(host_wr_valid && host_wr_kind)) fail("the completion write held through the core reset was withdrawn");
+    host_stalled = 0;
+    for (int cycle = 0; cycle < 100 && held_writes == held_before; cycle++) @(posedge host_clk);
+    if (held_writes != held_before + 1) fail("the completion write held through the core reset was not accepted");
+
+    // software takes the stale record as new
+    address = queue_base[0];
+    record = host_memory.exists(address[47:3]) ? host_memory[address[47:3]] : 64'h0;
+    consume_records(0);
+    if (consumer_index[0] != 16'd1) begin
+      fail($sformatf("software that cleared ring 0 before the held completion write was accepted found no record at index 0 (%016h)", record));
+    end else begin
+      $display("software that cleared ring 0 before the held completion write was accepted took record %016h, of an operation lost in the reset", record);
+    end
+
+    // clearing after the accept leaves the queue empty
+    reg_write(CTRL_ADDRESS, 32'h0);
+    program_rings();
+    consume_records(0);
+    if (consumer_index[0] != 16'd0) fail("software found a record in ring 0 cleared after the held completion write was accepted");
+    consumer_on = 1;
+    reg_write(CTRL_ADDRESS, 32'h1);
+  endtask
+
   task automatic test_core_reset();
+    int held_before;
     watchdog_ns = 25000.0;
     start_block(4'd7, 4'd8, 4'd7, 4'd8);
+    held_record_case();
     traffic_mode = TRAFFIC_MIXED;
     response_window = 16;
     error_permille = 20;
@@ -1703,13 +1787,14 @@ module staysail_awb_tb;
     for (int cycle = 0; cycle < 2000 && !host_wr_valid; cycle++) @(posedge host_clk);
     if (!host_wr_valid) fail("no host write appeared while host_wr_ready was held low");
     repeat (5) @(posedge host_clk);
+    held_before = held_writes;
     assert_reset(0);
     consumer_on = 0;
     repeat (40) @(posedge host_clk);
     if (!host_wr_valid) fail("the host write presented before the core reset was withdrawn");
     host_stalled = 0;
     repeat (20) @(posedge host_clk);
-    if (held_writes != 1) fail($sformatf("%0d held host writes accepted during the core reset, expected 1", held_writes));
+    if (held_writes != held_before + 1) fail($sformatf("%0d held host writes accepted during the core reset, expected 1", held_writes - held_before));
     release_reset(0);
     recover_after_reset();
     host_ready_permille = 900;
@@ -1929,6 +2014,46 @@ module staysail_awb_tb;
 
   // DUPLICATE, SPURIOUS AND LATE RESPONSES
 
+  // The response for a ring's next sequence is sent so that it is taken at the edge where that sequence's
+  // desc_tag_valid rises, which is the edge that allocates it. It is live, and the operation's own response
+  // after the tag is the duplicate. Taken one edge earlier, the sequence is not yet in the window, so that
+  // response is dropped and the later one is live.
+  task automatic allocating_edge_case(bit [1:0] ring, bit early);
+    bit [15:0] seq;
+    bit [47:0] address;
+    bit [63:0] result;
+    bit [63:0] written;
+    longint descriptor_due;
+    longint response_due;
+    string text;
+
+    wait_injected();
+    run_core(4);
+    @(posedge core_clk);
+    #(core_period * 0.2);
+    descriptor_due = core_cycle + 2;
+    response_due = early ? descriptor_due : descriptor_due + 1;
+    address = fresh_line(ring) + 48'd8;
+    seq = issue(ring, address);
+    result = new_result();
+    inject(make_response(ring, seq, 1'b0, result), response_due, 0, 0);
+    wait_tag(ring, seq);
+    wait_injected();
+    if (early) text = $sformatf("ring %0d sequence %0d, response taken one edge before its tag", ring, seq);
+    else text = $sformatf("ring %0d sequence %0d, response taken at the edge of its tag", ring, seq);
+    if (descriptor_edge != descriptor_due || response_edge != response_due || tag_edge != response_edge + (early ? 1 : 0)) begin
+      fail($sformatf("%s: descriptor, tag and response at core edges %0d, %0d and %0d, not as planned", text, descriptor_edge, tag_edge, response_edge));
+    end
+
+    respond(ring, seq, 1'b0);
+    wait_injected();
+    wait_written(ring, seq, 600);
+    written = host_memory.exists(address[47:3]) ? host_memory[address[47:3]] : 64'h0;
+    if (!early && written != result) fail($sformatf("%s: the response was dropped, host memory holds %016h instead of its result %016h", text, written, result));
+    if (early && written == result) fail($sformatf("%s: the response was merged although its sequence was not yet allocated", text));
+    reg_check(DROP_COUNT_ADDRESS, {16'h0, model.drop_count});
+  endtask
+
   task automatic test_duplicates();
     int distances [3] = '{1, 2, 10};
     watch_t watch;
@@ -1957,6 +2082,10 @@ module staysail_awb_tb;
     inject(make_response(2'd1, model.tail[1] + 16'd20000, 1'b0, new_result()), 0, 0, 0);
     inject(make_response(2'd3, 16'd5, 1'b0, new_result()), 0, 0, 0);
     wait_injected();
+
+    // a response for the next sequence at the edge that allocates it, and one edge before
+    allocating_edge_case(2'd1, 1'b0);
+    allocating_edge_case(2'd1, 1'b1);
 
     // late copy after the tag was reissued to sequence + 128
     for (int seq = 0; seq < 140; seq++) add_descriptor(2'd2, next_merge(2));
@@ -2443,6 +2572,72 @@ module staysail_awb_tb;
     release_ring_heads();
   endtask
 
+  // Each line gets six results, a pause that differs from line to line, and then its last two results on
+  // consecutive edges, the second filling it. The fill closes the line at the lookup, so with the host channel
+  // idle the line queue entry crosses to the host right behind the last merge write.
+  task automatic fill_close_pass();
+    bit [1:0]  ring [8];
+    bit [15:0] first [8];
+    bit [41:0] line [8];
+    int        last_word [8];
+    bit [47:0] address;
+    bit [44:0] key;
+    awb_operation operation;
+    awb_operation previous;
+    awb_operation filler;
+    realtime opened;
+    real latest;
+    hold_ring_heads();
+    for (int index = 0; index < 8; index++) begin
+      ring[index] = 2'(index % 4);
+      address = fresh_line(index % 4);
+      line[index] = address[47:6];
+      last_word[index] = (5 * index + 7) % 8;
+      first[index] = issue(ring[index], address);
+      for (int word = 1; word < 8; word++) void'(issue(ring[index], address + 48'(8 * word)));
+    end
+    wait_all_tagged();
+
+    latest = 0.0;
+    for (int index = 0; index < 8; index++) begin
+      for (int word = 0; word < 8; word++) begin
+        if (word != last_word[index] && word != (last_word[index] + 3) % 8) respond(ring[index], first[index] + 16'(word), 1'b0);
+      end
+      wait_injected();
+      run_core(2 + index);
+      respond(ring[index], first[index] + 16'((last_word[index] + 3) % 8), 1'b0);
+      respond(ring[index], first[index] + 16'(last_word[index]), 1'b0);
+      wait_injected();
+      wait_written(ring[index], first[index] + 16'(last_word[index]), 200);
+      previous = model.find(ring[index], first[index] + 16'((last_word[index] + 3) % 8));
+      filler = model.find(ring[index], first[index] + 16'(last_word[index]));
+      if (previous == null || filler == null || !filler.result_written) continue;
+      if (core_cycles_between(previous.taken_time, filler.taken_time) > 1.5) begin
+        fail($sformatf("fill close case: the last two results of line %011h were taken %0.1f core cycles apart, not on consecutive edges",
+                       line[index], core_cycles_between(previous.taken_time, filler.taken_time)));
+      end
+      if (writes_of(line[index]) != 1) fail($sformatf("line %011h filled by results on consecutive edges went out in %0d writes", line[index], writes_of(line[index])));
+      opened = filler.taken_time;
+      for (int word = 0; word < 8; word++) begin
+        operation = model.find(ring[index], first[index] + 16'(word));
+        key = {line[index], 3'(word)};
+        if (operation == null) continue;
+        if (operation.taken_time < opened) opened = operation.taken_time;
+        if (!host_memory.exists(key) || host_memory[key] != operation.result) begin
+          fail($sformatf("line %011h word %0d holds %016h on the host after its fill, expected %016h", line[index], word,
+                         host_memory.exists(key) ? host_memory[key] : 64'h0, operation.result));
+        end
+      end
+      if (core_cycles_between(opened, filler.result_time) >= 255.0) begin
+        fail($sformatf("line %011h was written %0.0f core cycles after its first result, at LINE_TIMEOUT 255 and not at its fill",
+                       line[index], core_cycles_between(opened, filler.result_time)));
+      end
+      if (core_cycles_between(filler.taken_time, filler.result_time) > latest) latest = core_cycles_between(filler.taken_time, filler.result_time);
+    end
+    $display("fill close: filled lines written at most %0.0f core cycles after their last result", latest);
+    release_ring_heads();
+  endtask
+
   // Each ring head line gets three more results within RETIRE_WAIT, so it must leave in one write, and the
   // retire request may not come before the head result has waited RETIRE_WAIT cycles.
   task automatic retire_wait_bound(bit [7:0] wait_cycles);
@@ -2788,6 +2983,7 @@ module staysail_awb_tb;
     reserve_close_low();
     reserve_close_high();
     reserve_close_top();
+    fill_close_pass();
     set_intervals(8'd255, 8'd100, 8'd64);
     retire_wait_bound(8'd100);
     drain(1000);
