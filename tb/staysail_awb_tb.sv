@@ -677,6 +677,8 @@ module staysail_awb_tb;
       if (!fab_rst_n) fab_quiet = 0;
       else if (fab_quiet < 1000000) fab_quiet++;
       #(FAB_PERIOD * 0.8);
+      // A reset that fell since the edge has not reached the slave yet.
+      if (!fab_rst_n) fab_quiet = 0;
       if (ahb_checks_on && fab_quiet >= 4 && !ahb_data_phase) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp})) ahb_idle_failed("HREADYOUT or HRESP is unknown");
         else if (!ahb_hreadyout || ahb_hresp) ahb_idle_failed("AHB slave is not OKAY and ready with no transfer in its data phase");
