@@ -319,3 +319,10 @@ register shifts and captures on ``scan_clk``. With ``scan_at_speed`` = 1 and
 domain's clock controller pass exactly two pulses of its functional clock;
 the fab domain stays on ``scan_clk``. The test controller holds ``scan_clk``
 low while ``scan_en`` changes.
+
+Shifting loads arbitrary values into the registers, including state codes
+that functional operation never reaches (an idle AHB slave with
+``ahb_hreadyout`` low, for example). After scan the state is undefined
+until every reset input has been asserted and released. The AHB slave's
+outputs take their reset values at the second ``fab_clk`` edge after
+``fab_rst_n`` falls.

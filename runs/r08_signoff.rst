@@ -7,7 +7,8 @@ then the whole ``signoff run``, the clock report and our own checks, in
 1 h 51 min on 8 threads (the sign-off run took about 18 minutes of it).
 The whole ``signoff run`` was then made again on the same database at
 commit 192dc94, with the testbench's stitched-chain scan case (f1d8afc)
-and the pending list of this run; its figures are in runs/signoff.csv.
+and the pending list of this run, and a last time at a24ef74, after the
+bench fix below; its figures are in runs/signoff.csv.
 Against r07:
 
 * ``core_clk`` and ``host_clk`` drive a BUFx16f at their pins, and each
@@ -98,9 +99,23 @@ Diagnosis
   361.2 ps.
 * The gate-level ``test=host_reset`` now finds the 16 stitched chains
   (88 to 1,005 flops, as placed) and checks them end to end at the
-  ports, and then fails once on this netlist: 4 fab cycles after every
-  reset of the scan case has ended, the AHB slave is not OKAY and ready.
-  The same bench passes on r07's final netlist. Not yet shown why.
+  ports. At 192dc94 it then failed once on this netlist, at 32,455.8 ns,
+  where the AHB slave was not OKAY and ready. A trace of the final
+  netlist showed the bench at fault: its idle monitor samples the slave
+  0.8 fab periods after an edge with the quiet count of that edge, and
+  the scan case pulls ``fab_rst_n`` low and turns the checks on between
+  the two, so the slave was judged before the reset reached it. The
+  shift had left it not ready (r07's chain order happened to leave it
+  ready); it was ready and OKAY from the second fab edge of the reset.
+  The monitor now clears its count when the reset is low at the sample
+  (a24ef74), and the run at a24ef74 passes every gate-level run.
+
+Last sign-off run, at a24ef74::
+
+    OPEN  electrical   16 of 19 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  clocks       18 of 21 items passed
+    SIGNOFF OPEN staysail_awb (not signed off): 26 passed; open: clocks, electrical
 
 Our own checks on the final database: the shift simulation of the final
 netlist passes, the controller and four-state simulations pass, the
