@@ -127,6 +127,11 @@ allocated, and when no earlier response to that sequence has been taken.
 Every other response is dropped without any host write and counts in
 ``DROP_COUNT``.
 
+A sequence enters the window at the core edge at which the allocator takes
+its descriptor, which is the edge after which ``desc_tag_valid`` is high with
+that sequence. A response to it that is taken at that edge is live. One that
+is taken an edge earlier is outside the window and is dropped.
+
 ========================================  ==================================================
 case                                      outcome
 ========================================  ==================================================
@@ -239,7 +244,9 @@ address  name             type  reset     meaning
                                           line (reads 0)
 0x004    STATUS           ro    .         bit 0 CORE_IN_RESET; bit 1 IDLE: no
                                           outstanding operation and every line
-                                          slot free
+                                          slot free; bit 2 HELD_WRITE: a host
+                                          write presented before the last core
+                                          reset is not yet accepted
 0x008    LINE_TIMEOUT     rw    64        bits 7:0, core cycles an open line may
                                           stay open (1 to 255)
 0x00C    RETIRE_WAIT      rw    32        bits 7:0, core cycles a ring head waits
@@ -303,7 +310,12 @@ A write that is presented on the host channel when ``core_rst_n`` alone
 asserts still completes after the reset. When it is a completion write, its
 records belong to operations that the reset lost, so software must not take
 records from a queue until it has cleared that queue after the write was
-accepted, or has given the ring a new base.
+accepted, or has given the ring a new base. ``STATUS.HELD_WRITE`` is 1 from
+the end of the reset while such a write is still presented, and falls within
+four core cycles after the host edge that accepts it. Software reads
+``STATUS`` after a core reset and clears its queues only once
+``HELD_WRITE`` reads 0. A write that is accepted before the core domain
+leaves reset never sets it.
 
 After a core or host reset, ``desc_ready`` stays low until software has
 programmed the rings and set ``CTRL.ENABLE``. Software sets it only after the

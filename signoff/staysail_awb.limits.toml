@@ -80,3 +80,11 @@ min = 1000
 [[goal]]
 figure = "bench_scatter_writes_per_khost"
 min = 500
+
+# OUTLINE
+# The 4:1 outline that 54% utilization gives on the frozen RTL: die
+# 312.77 x 78.03 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 24406
