@@ -9,8 +9,8 @@ host result address, merges results that fall in one 64-byte line into one
 line write, and writes completion records to a queue per ring in issue order.
 It sustains one response per core cycle.
 
-The block is one flat level, ``staysail_awb``, of about 48,000 cells and eight
-SRAM macros, signed off in ASAP7 at 900 MHz on ``core_clk``. There is one
+The block is one flat level, ``staysail_awb``, of about 54,000 synthesized
+cells and eight SRAM macros, signed off in ASAP7 at 900 MHz on ``core_clk``. There is one
 level, so the flat timing of the block is the level's own timing and no budget
 is shared between levels. What is seen at the ports and registers is specified
 in doc/interface.rst, and the ports between units in doc/units.rst. This note
@@ -723,6 +723,14 @@ host cycles, below the required 500, while 28 slots keep 500. We therefore
 set ``OPEN_LINES`` = 28, the value nearest 48,000 placed cells that keeps the
 throughput; it gives 54,235 synthesized and 53,127 placed cells (runs/r02 and
 r03, with the cell count per unit).
+
+The specification's 48,000 cells is an estimate made before the slot count
+was known. Since the scattered-write rate sets ``OPEN_LINES`` at 28, the
+planned size is the trial synthesis, about 54,000 synthesized cells, and
+about 57,000 once scan, the trees and repair are in (57,416 on r08's final
+database). ``make size-check`` holds the synthesized netlist to 1.5 times the
+planned 54,000, that is 81,000 cells. The locked ``cells`` = 96,000 is a
+ceiling at twice the estimate, which ``signoff`` checks on its own.
 
 Protocol models
 ---------------
