@@ -31,6 +31,49 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# SPLIT SLEW BUFFERS
+# A slew buffer that drives many loads is judged on a wire estimated from
+# placement, and the routed wire can be far longer: one BUFx24 ahead of 79
+# loads reached 336 ps at FF against the 320 ps limit (r08). Its loads are
+# split by location into groups, each driven by a copy of the buffer
+# placed at the group's centre.
+set db [ord::get_db]
+source flow/clock_spine.tcl
+source flow/scan_enable_tree.tcl
+proc split_slew_buffers {limit} {
+    set copies 0
+    foreach inst [$::block getInsts] {
+        if {![string match load_slew* [$inst getName]]} continue
+        set input [[buffer_pin $inst INPUT] getNet]
+        set output [[buffer_pin $inst OUTPUT] getNet]
+        set loads [load_pins $output]
+        if {[llength $loads] <= $limit} continue
+        set points {}
+        foreach iterm $loads { lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm] }
+        set groups [split_points $points $limit]
+        foreach group [lrange $groups 1 end] {
+            set x 0
+            set y 0
+            foreach point $group {
+                incr x [lindex $point 0]
+                incr y [lindex $point 1]
+            }
+            set name [$inst getName]_split[incr copies]
+            set copy [place_buffer $name [[$inst getMaster] getName] \
+                [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+            [buffer_pin $copy INPUT] connect $input
+            set net [odb::dbNet_create $::block net_$name]
+            [buffer_pin $copy OUTPUT] connect $net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+    puts "Split slew buffers: $copies copies"
+}
 set ::clock_tree_built 1
 foreach mode {func shift} {
     read_sdc sdc/$mode.sdc
@@ -40,6 +83,8 @@ foreach mode {func shift} {
     }
     timing_summary "Routed timing before the ECO, $mode mode"
     if {$mode eq "func"} {
+        repair_design -slew_margin 20 -max_utilization $route_max_utilization
+        split_slew_buffers $eco_split_loads
         repair_design -slew_margin 20 -max_utilization $route_max_utilization
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
             -skip_buffer_removal -skip_buffering -skip_gate_cloning \

@@ -78,7 +78,7 @@ $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
 	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED)
 
 $(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
-	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
 	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
 # FILL, FINAL DATABASE AND EXTRACTION

@@ -64,6 +64,7 @@ set route_setup_margin 10
 # against its estimate (r07), so it repairs to these margins.
 set eco_setup_margin 10
 set eco_hold_margin 5
+set eco_split_loads 20
 set hold_max_buffer_percent 20
 set route_max_utilization 70
 
