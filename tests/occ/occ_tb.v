@@ -54,6 +54,8 @@ module occ_tb;
   integer window_source_rises;
   integer pair_pulses;
   real pair_first_rise;
+  integer trigger_count;
+  reg [8*64:1] pulses_per_trigger;
   integer errors;
   integer pulse_index;
 
@@ -119,6 +121,8 @@ module occ_tb;
       end
       if (window == WINDOW_PAIR) begin
         $display("window pair ends %0.3f ns: %0d pulses", $realtime, pair_pulses);
+        trigger_count = trigger_count + 1;
+        pulses_per_trigger = {pulses_per_trigger[8*62:1], " ", 8'h30 + pair_pulses[7:0]};
         if (pair_pulses != 2) begin
           fail("trigger did not give exactly two pulses");
         end
@@ -139,6 +143,31 @@ module occ_tb;
   real low_time;
   integer rise_window;
 
+  // SHIFT SWITCHES
+  // Around each switch into or out of shift, the pulse before it, the low
+  // time across it and the pulse after it are measured.
+  localparam SWITCH_ENTER = 0;
+  localparam SWITCH_LEAVE = 1;
+  localparam SWITCH_NONE = 2;
+
+  real last_high;
+  real switch_high [0:1];
+  real switch_low [0:1];
+  integer switch_count [0:1];
+  integer switch_pending;
+  reg switch_rise_seen;
+  task mark_switch;
+    input integer kind;
+    begin
+      switch_count[kind] = switch_count[kind] + 1;
+      if (last_high > 0.0 && last_high < switch_high[kind]) begin
+        switch_high[kind] = last_high;
+      end
+      switch_pending = kind;
+      switch_rise_seen = 1'b0;
+    end
+  endtask
+
   always @(clk_out) begin
     if ($realtime > 0.0 && clk_out !== 1'b0 && clk_out !== 1'b1) begin
       fail("clk_out is unknown");
@@ -154,6 +183,12 @@ module occ_tb;
     if (have_fall) begin
       low_time = rise_time - fall_time;
       low_known = 1'b1;
+      if (switch_pending != SWITCH_NONE && !switch_rise_seen) begin
+        switch_rise_seen = 1'b1;
+        if (low_time < switch_low[switch_pending]) begin
+          switch_low[switch_pending] = low_time;
+        end
+      end
       if (low_time < MIN_FRACTION * source_period(rise_window)) begin
         fail("low time below 45% of the source period");
       end
@@ -200,6 +235,13 @@ module occ_tb;
     if (have_rise) begin
       fall_time = $realtime;
       have_fall = 1'b1;
+      last_high = fall_time - rise_time;
+      if (switch_pending != SWITCH_NONE && switch_rise_seen) begin
+        if (last_high < switch_high[switch_pending]) begin
+          switch_high[switch_pending] = last_high;
+        end
+        switch_pending = SWITCH_NONE;
+      end
       if (low_known) begin
         $display("pulse %0d %0s rise %0.3f ns high %0.3f ns (%0.1f%%) low before %0.3f ns (%0.1f%%)",
                  pulse_index, window_name(rise_window), rise_time,
@@ -265,6 +307,17 @@ module occ_tb;
     have_fall = 1'b0;
     last_func_rise = -1.0;
     last_scan_rise = -1.0;
+    last_high = 0.0;
+    switch_high[SWITCH_ENTER] = 1.0e9;
+    switch_high[SWITCH_LEAVE] = 1.0e9;
+    switch_low[SWITCH_ENTER] = 1.0e9;
+    switch_low[SWITCH_LEAVE] = 1.0e9;
+    switch_count[SWITCH_ENTER] = 0;
+    switch_count[SWITCH_LEAVE] = 0;
+    switch_pending = SWITCH_NONE;
+    switch_rise_seen = 1'b0;
+    trigger_count = 0;
+    pulses_per_trigger = "";
     window = WINDOW_NONE;
     open_window(WINDOW_FUNC);
     clocks_started = 1'b1;
@@ -282,6 +335,7 @@ module occ_tb;
     // ENTER SHIFT
     $display("phase shift");
     open_window(WINDOW_QUIET);
+    mark_switch(SWITCH_ENTER);
     scan_en = 1'b1;
     test_mode = 1'b1;
     #20.0;
@@ -292,12 +346,14 @@ module occ_tb;
     $display("phase shift-speed capture");
     #2.5;
     open_window(WINDOW_QUIET);
+    mark_switch(SWITCH_LEAVE);
     scan_en = 1'b0;
     #5.0;
     open_window(WINDOW_SCAN);
     scan_pulses(1);
     #2.5;
     open_window(WINDOW_QUIET);
+    mark_switch(SWITCH_ENTER);
     scan_en = 1'b1;
     #5.0;
     open_window(WINDOW_SCAN);
@@ -318,6 +374,7 @@ module occ_tb;
       $display("phase at-speed capture %0d", capture);
       #2.5;
       open_window(WINDOW_QUIET);
+      mark_switch(SWITCH_LEAVE);
       scan_en = 1'b0;
       #20.0;
       if (capture == 4) begin
@@ -336,6 +393,7 @@ module occ_tb;
         open_window(WINDOW_QUIET);
         #10.0;
       end
+      mark_switch(SWITCH_ENTER);
       scan_en = 1'b1;
       #20.0;
       open_window(WINDOW_SCAN);
@@ -346,6 +404,7 @@ module occ_tb;
     $display("phase functional again");
     #2.5;
     open_window(WINDOW_QUIET);
+    mark_switch(SWITCH_LEAVE);
     scan_at_speed = 1'b0;
     #5.0;
     scan_en = 1'b0;
@@ -357,6 +416,14 @@ module occ_tb;
     func_low_phase;
     open_window(WINDOW_NONE);
 
+    // SUMMARY
+    $display("pulses per trigger:%0s (%0d triggers)", pulses_per_trigger, trigger_count);
+    $display("entering shift, %0d switches: shortest high %0.3f ns (%0.1f%% of the functional period), shortest low %0.3f ns",
+             switch_count[SWITCH_ENTER], switch_high[SWITCH_ENTER],
+             100.0 * switch_high[SWITCH_ENTER] / func_period, switch_low[SWITCH_ENTER]);
+    $display("leaving shift, %0d switches: shortest high %0.3f ns (%0.1f%% of the functional period), shortest low %0.3f ns",
+             switch_count[SWITCH_LEAVE], switch_high[SWITCH_LEAVE],
+             100.0 * switch_high[SWITCH_LEAVE] / func_period, switch_low[SWITCH_LEAVE]);
     $display("%0d pulses measured, %0d errors", pulse_index, errors);
     if (errors == 0) begin
       $display("RESULT PASS");
