@@ -129,14 +129,54 @@ clock-cases: $(HOLD_ODB) | $(LIB_STAMP)
 	done
 
 # HAND-OFF VIEWS
-views: $(FINAL_ODB) $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP).$(corner).lib) | $(LIB_STAMP)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/clocks.tcl sdc/ports.tcl $(VIEWS_DIR)/
-	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_CORNERS=SS FLOW_VIEW=lef FLOW_VIEW_FILE=$(VIEWS_DIR)/$(TOP).lef \
-	  $(RUN_OPENROAD) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+# Every view comes from the final database. The kit has one set of
+# extraction rules, so each corner's SPEF is a copy of the one extraction.
+# A writer that reports an error fails its view, even when it exits 0.
+VIEW_CORNERS := SS TT FF
+VIEW_THREADS := 4
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef \
+  $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef) $(foreach mode,$(MODES),.$(mode).sdc))
+run_view = FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_THREADS=$(VIEW_THREADS) $(1) \
+  $(RUN_OPENROAD) -log $(2) flow/views.tcl && ! grep '\[ERROR' $(2)
 
-$(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_ODB) flow/views.tcl | $(LIB_STAMP)
+.PHONY: views-cases
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
-	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_CORNERS=$* FLOW_VIEW=liberty FLOW_VIEW_FILE=$@ FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef \
-	  $(RUN_OPENROAD) -log $(@D)/liberty.$*.log flow/views.tcl
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).v $@
+
+$(VIEWS_DIR)/$(TOP).%.spef: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).spef $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) flow/views.tcl | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS=SS FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(@D)/lef.log)
+	$(call run_view,FLOW_VIEW=lef_check FLOW_VIEW_FILE=$@,$(@D)/lef_check.log)
+
+$(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_ODB) flow/views.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS=$* FLOW_MODE=func FLOW_VIEW=liberty FLOW_VIEW_FILE=$@,$(@D)/liberty.$*.log)
+
+# Each mode's SDC is written with every corner loaded and read back on the
+# final database, where any warning fails it.
+$(VIEWS_DIR)/$(TOP).%.sdc: $(FINAL_ODB) flow/views.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS="$(VIEW_CORNERS)" FLOW_MODE=$* FLOW_VIEW=sdc FLOW_VIEW_FILE=$@,$(@D)/sdc.$*.log)
+	$(call run_view,FLOW_CORNERS=SS FLOW_VIEW=sdc_check FLOW_VIEW_FILE=$@,$(@D)/sdc_check.$*.log)
+
+# Each bad view under tests/cases must fail its check.
+views-cases: $(FINAL_ODB) | $(LIB_STAMP)
+	@mkdir -p $(CASE_DIR)
+	@for file in $(wildcard tests/cases/views_*.lef tests/cases/views_*.sdc); do \
+	  name=$$(basename $$file); \
+	  view=$$(case $$file in *.lef) echo lef_check ;; *) echo sdc_check ;; esac); \
+	  check="env FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_THREADS=$(VIEW_THREADS) FLOW_CORNERS=SS FLOW_VIEW=$$view FLOW_VIEW_FILE=$$file $(RUN_OPENROAD) flow/views.tcl"; \
+	  $(call expect_failure,$$name,$$check); \
+	done
