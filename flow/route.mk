@@ -180,3 +180,50 @@ views-cases: $(FINAL_ODB) | $(LIB_STAMP)
 	  check="env FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_THREADS=$(VIEW_THREADS) FLOW_CORNERS=SS FLOW_VIEW=$$view FLOW_VIEW_FILE=$$file $(RUN_OPENROAD) flow/views.tcl"; \
 	  $(call expect_failure,$$name,$$check); \
 	done
+
+# TIMING REPORTS
+# One session a mode and corner on the extracted final database: setup at
+# SS, hold at SS and FF. The summary joins every session's rows.
+REPORTS_DIR := $(BUILD)/reports
+REPORT_CORNERS := SS FF
+REPORT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(mode).$(corner)))
+
+.PHONY: reports reports-cases
+
+reports: $(REPORTS_DIR)/summary.txt $(REPORTS_DIR)/clock_report.txt
+
+$(REPORTS_DIR)/rows.%.txt: $(FINAL_ODB) flow/reports.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_THREADS=$(VIEW_THREADS) \
+	  FLOW_MODE=$(word 1,$(subst ., ,$*)) FLOW_CORNERS=$(word 2,$(subst ., ,$*)) \
+	  FLOW_REPORT=$(@D)/timing.$*.rpt FLOW_SUMMARY=$@ \
+	  $(RUN_OPENROAD) -log $(@D)/timing.$*.log flow/reports.tcl > /dev/null && ! grep '\[ERROR' $(@D)/timing.$*.log
+	@test -s $@ || { echo "no summary rows for $*"; rm -f $@; exit 1; }
+
+$(REPORTS_DIR)/summary.txt: $(foreach session,$(REPORT_SESSIONS),$(REPORTS_DIR)/rows.$(session).txt)
+	{ printf '%-8s %-3s %-6s %-20s %9s %10s %9s\n' mode corner check group "WNS ps" "TNS ps" failing; \
+	  cat $^; } > $@
+	cat $@
+
+# The clock report of the final database is reused when it is newer than
+# the database. Its misses are findings, not a failure of the reports,
+# but a report without a verdict for each mode, corner and domain fails.
+CLOCK_VERDICTS := 54
+clock_report_complete = test "$$(grep -cE '^(PASS|FAIL) ' $(1))" -eq $(CLOCK_VERDICTS) && grep -qE '^clock_report: (PASS|FAIL)$$' $(1)
+
+$(FINAL_DIR)/clock_report.txt: $(FINAL_ODB)
+	-$(MAKE) --no-print-directory clock-report
+
+$(REPORTS_DIR)/clock_report.txt: $(FINAL_DIR)/clock_report.txt
+	@mkdir -p $(@D)
+	@$(call clock_report_complete,$<) || { echo "incomplete clock report $<"; exit 1; }
+	cp $< $@
+
+# A clock report cut short must fail the completeness test.
+reports-cases:
+	@mkdir -p $(CASE_DIR)
+	@for file in $(wildcard tests/cases/reports_*.txt); do \
+	  name=$$(basename $$file .txt); \
+	  if $(call clock_report_complete,$$file); then echo "case $$name: the clock report passed as complete"; exit 1; fi; \
+	  echo "case $$name: incomplete clock report refused"; \
+	done
