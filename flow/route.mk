@@ -129,14 +129,101 @@ clock-cases: $(HOLD_ODB) | $(LIB_STAMP)
 	done
 
 # HAND-OFF VIEWS
-views: $(FINAL_ODB) $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP).$(corner).lib) | $(LIB_STAMP)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp sdc/func.sdc sdc/shift.sdc sdc/capture.sdc sdc/clocks.tcl sdc/ports.tcl $(VIEWS_DIR)/
-	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_CORNERS=SS FLOW_VIEW=lef FLOW_VIEW_FILE=$(VIEWS_DIR)/$(TOP).lef \
-	  $(RUN_OPENROAD) -log $(VIEWS_DIR)/lef.log flow/views.tcl
+# Every view comes from the final database. The kit has one set of
+# extraction rules, so each corner's SPEF is a copy of the one extraction.
+# A writer that reports an error fails its view, even when it exits 0.
+VIEW_CORNERS := SS TT FF
+VIEW_THREADS := 4
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef \
+  $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef) $(foreach mode,$(MODES),.$(mode).sdc))
+run_view = FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_THREADS=$(VIEW_THREADS) $(1) \
+  $(RUN_OPENROAD) -log $(2) flow/views.tcl && ! grep '\[ERROR' $(2)
 
-$(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_ODB) flow/views.tcl | $(LIB_STAMP)
+.PHONY: views-cases
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
-	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_CORNERS=$* FLOW_VIEW=liberty FLOW_VIEW_FILE=$@ FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef \
-	  $(RUN_OPENROAD) -log $(@D)/liberty.$*.log flow/views.tcl
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).v $@
+
+$(VIEWS_DIR)/$(TOP).%.spef: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).spef $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) flow/views.tcl | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS=SS FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(@D)/lef.log)
+	$(call run_view,FLOW_VIEW=lef_check FLOW_VIEW_FILE=$@,$(@D)/lef_check.log)
+
+$(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_ODB) flow/views.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS=$* FLOW_MODE=func FLOW_VIEW=liberty FLOW_VIEW_FILE=$@,$(@D)/liberty.$*.log)
+
+# Each mode's SDC is written with every corner loaded and read back on the
+# final database, where any warning fails it.
+$(VIEWS_DIR)/$(TOP).%.sdc: $(FINAL_ODB) flow/views.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	$(call run_view,FLOW_CORNERS="$(VIEW_CORNERS)" FLOW_MODE=$* FLOW_VIEW=sdc FLOW_VIEW_FILE=$@,$(@D)/sdc.$*.log)
+	$(call run_view,FLOW_CORNERS=SS FLOW_VIEW=sdc_check FLOW_VIEW_FILE=$@,$(@D)/sdc_check.$*.log)
+
+# Each bad view under tests/cases must fail its check.
+views-cases: $(FINAL_ODB) | $(LIB_STAMP)
+	@mkdir -p $(CASE_DIR)
+	@for file in $(wildcard tests/cases/views_*.lef tests/cases/views_*.sdc); do \
+	  name=$$(basename $$file); \
+	  view=$$(case $$file in *.lef) echo lef_check ;; *) echo sdc_check ;; esac); \
+	  check="env FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_THREADS=$(VIEW_THREADS) FLOW_CORNERS=SS FLOW_VIEW=$$view FLOW_VIEW_FILE=$$file $(RUN_OPENROAD) flow/views.tcl"; \
+	  $(call expect_failure,$$name,$$check); \
+	done
+
+# TIMING REPORTS
+# One session a mode and corner on the extracted final database: setup at
+# SS, hold at SS and FF. The summary joins every session's rows.
+REPORTS_DIR := $(BUILD)/reports
+REPORT_CORNERS := SS FF
+REPORT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(mode).$(corner)))
+
+.PHONY: reports reports-cases
+
+reports: $(REPORTS_DIR)/summary.txt $(REPORTS_DIR)/clock_report.txt
+
+$(REPORTS_DIR)/rows.%.txt: $(FINAL_ODB) flow/reports.tcl $(SDC_FILES) | $(LIB_STAMP)
+	@mkdir -p $(@D)
+	FLOW_INPUT_ODB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_THREADS=$(VIEW_THREADS) \
+	  FLOW_MODE=$(word 1,$(subst ., ,$*)) FLOW_CORNERS=$(word 2,$(subst ., ,$*)) \
+	  FLOW_REPORT=$(@D)/timing.$*.rpt FLOW_SUMMARY=$@ \
+	  $(RUN_OPENROAD) -log $(@D)/timing.$*.log flow/reports.tcl > /dev/null && ! grep '\[ERROR' $(@D)/timing.$*.log
+	@test -s $@ || { echo "no summary rows for $*"; rm -f $@; exit 1; }
+
+$(REPORTS_DIR)/summary.txt: $(foreach session,$(REPORT_SESSIONS),$(REPORTS_DIR)/rows.$(session).txt)
+	{ printf '%-8s %-3s %-6s %-20s %9s %10s %9s\n' mode corner check group "WNS ps" "TNS ps" failing; \
+	  cat $^; } > $@
+	cat $@
+
+# The clock report of the final database is reused when it is newer than
+# the database. Its misses are findings, not a failure of the reports,
+# but a report without a verdict for each mode, corner and domain fails.
+CLOCK_VERDICTS := 54
+clock_report_complete = test "$$(grep -cE '^(PASS|FAIL) ' $(1))" -eq $(CLOCK_VERDICTS) && grep -qE '^clock_report: (PASS|FAIL)$$' $(1)
+
+$(FINAL_DIR)/clock_report.txt: $(FINAL_ODB)
+	-$(MAKE) --no-print-directory clock-report
+
+$(REPORTS_DIR)/clock_report.txt: $(FINAL_DIR)/clock_report.txt
+	@mkdir -p $(@D)
+	@$(call clock_report_complete,$<) || { echo "incomplete clock report $<"; exit 1; }
+	cp $< $@
+
+# A clock report cut short must fail the completeness test.
+reports-cases:
+	@mkdir -p $(CASE_DIR)
+	@for file in $(wildcard tests/cases/reports_*.txt); do \
+	  name=$$(basename $$file .txt); \
+	  if $(call clock_report_complete,$$file); then echo "case $$name: the clock report passed as complete"; exit 1; fi; \
+	  echo "case $$name: incomplete clock report refused"; \
+	done
