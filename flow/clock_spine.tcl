@@ -213,3 +213,53 @@ proc move_controller {pattern select x y} {
         $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
     }
 }
+
+# GROUPS CLEAR OF MACROS
+# Like split_points, and a group whose box overlaps a macro is cut at the
+# macro's middle across its longer side, so that no leaf net has to cross
+# or go around it. Boxes are {x0 y0 x1 y1}.
+proc split_clear {points limit span boxes} {
+    set groups {}
+    foreach group [split_points $points $limit $span] {
+        lappend groups {*}[clear_group $group $boxes]
+    }
+    return $groups
+}
+
+proc clear_group {points boxes} {
+    if {[llength $points] < 2} { return [list $points] }
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x0 >= $right || $x1 <= $left || $y0 >= $top || $y1 <= $bottom} continue
+        set axis [expr {$top - $bottom >= $right - $left ? 0 : 1}]
+        set middle [expr {$axis == 0 ? ($left + $right) / 2 : ($bottom + $top) / 2}]
+        set low {}
+        set high {}
+        foreach point $points {
+            if {[lindex $point $axis] < $middle} { lappend low $point } else { lappend high $point }
+        }
+        if {![llength $low] || ![llength $high]} continue
+        return [concat [clear_group $low $boxes] [clear_group $high $boxes]]
+    }
+    return [list $points]
+}
+
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}

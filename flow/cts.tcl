@@ -34,6 +34,27 @@ foreach port $buffered_clock_ports {
     lappend port_nets [port_buffer $port $spine_buffer]
 }
 
+# SCAN CLOCK FEED
+# The host select lies half the block away from the scan_clk pin. A
+# repeater halfway keeps its input slew low, since the bare wire reached
+# it at 137 ps and made the select the slowest stage of the shift-mode
+# host tree (r08).
+set scan_net [$block findNet clknet_clock_port_scan_clk]
+set host_select [$block findInst [dict get $host_domain root]]
+foreach iterm [load_pins $scan_net] {
+    if {[$iterm getInst] ne $host_select} continue
+    set source [driver_of $scan_net]
+    set x [expr {([pin_x $source] + [pin_x $iterm]) / 2}]
+    set y [expr {([pin_y $source] + [pin_y $iterm]) / 2}]
+    set repeater [place_buffer clock_scan_feed $spine_buffer $x $y]
+    [buffer_pin $repeater INPUT] connect $scan_net
+    set feed [clock_net clock_scan_feed]
+    [buffer_pin $repeater OUTPUT] connect $feed
+    $iterm disconnect
+    $iterm connect $feed
+    lappend port_nets $feed
+}
+
 # CLOCK PATH CELLS
 # The selects and the clock gates are the slowest stages of each tree, so
 # they take SLVT, and each gate is sized for its own loads and moved to
@@ -46,10 +67,14 @@ foreach {pattern twin} $clock_cell_swaps {
     }
 }
 source flow/scan_enable_tree.tcl
-# A gate with more loads than a leaf takes is cloned, one copy for each
+# A gate with more loads than a leaf takes, or with loads spread wider
+# than a leaf or on both sides of a macro, is cloned, one copy for each
 # group of nearby loads, so that every gate drives its registers directly
 # at the depth of a leaf buffer. With one gate and a tree below it, the
 # gated registers were the latest of each domain (458 ps at SS on host_clk).
+# Grouped by count alone, gates of the host writer's lanes drove registers
+# on both sides of a merge lane (r08: 138 ps of slew at SS, 116.6 ps at TT).
+set boxes [macro_boxes]
 set gates 0
 set clones 0
 foreach inst [$block getInsts] {
@@ -61,7 +86,7 @@ foreach inst [$block getInsts] {
     if {![llength $loads]} continue
     set points {}
     foreach iterm $loads { lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm] }
-    set groups [split_points $points $clock_gate_group_loads]
+    set groups [split_clear $points $clock_gate_group_loads [to_dbu $clock_gate_group_span] $boxes]
     set first 1
     foreach group $groups {
         if {$first} {
@@ -231,6 +256,10 @@ proc balance_master {loads} {
 proc insert_chain {net steps x y} {
     set loads [load_pins $net]
     set master [balance_master [llength $loads]]
+    # A register file's clock pin loads like a whole leaf.
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set master [lindex $::balance_buffers end] }
+    }
     foreach iterm $loads { $iterm disconnect }
     for {set step 0} {$step < $steps} {incr step} {
         set index [incr ::balance_count]
@@ -242,11 +271,15 @@ proc insert_chain {net steps x y} {
     foreach iterm $loads { $iterm connect $net }
 }
 
+# The target is the latest leaf before any chain is added, so that a chain
+# which overshoots never raises it for the next round.
 proc balance_domain {domain target} {
     for {set round 0} {$round < $::balance_rounds} {incr round} {
         set leaves [leaf_latencies [dict get $domain root]]
-        set latest [tcl::mathfunc::max {*}[dict values $leaves]]
-        if {$target ne "" && $target > $latest} { set latest $target }
+        if {$round == 0} {
+            set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+            if {$target ne "" && $target > $latest} { set latest $target }
+        }
         set early {}
         dict for {net time} $leaves {
             if {$time < $latest - $::balance_window} { lappend early $net $time }

@@ -22,7 +22,7 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 VIEWS_DIR := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route views clock-report clock-cases
+.PHONY: cts route views clock-report clock-cases clock-stages
 
 cts: $(HOLD_ODB)
 route: $(FINAL_GDS) $(foreach mode,$(MODES),$(FINAL_DIR)/timing.$(mode).rpt)
@@ -227,3 +227,9 @@ reports-cases:
 	  if $(call clock_report_complete,$$file); then echo "case $$name: the clock report passed as complete"; exit 1; fi; \
 	  echo "case $$name: incomplete clock report refused"; \
 	done
+
+# CLOCK STAGES
+# The clock path to the latest register of each tree in each mode at SS,
+# stage by stage, for the run record.
+clock-stages: $(FINAL_ODB) | $(LIB_STAMP)
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef $(RUN_OPENROAD) scripts/clock_stages.tcl > $(FINAL_DIR)/clock_stages.txt

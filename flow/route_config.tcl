@@ -23,9 +23,12 @@ set clock_cell_swaps {
 }
 # Clock gate master by load count.
 set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
-# A gate drives at most this many loads; larger ones are cloned by
-# location. No gate then needs a tree of its own.
+# A gate drives at most this many loads within a box of this half
+# perimeter in um, the tree builder's cluster diameter, and no load group
+# crosses a macro; larger groups are cloned by location. No gate then needs
+# a tree of its own.
 set clock_gate_group_loads 20
+set clock_gate_group_span 40.0
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
 # The rule widens only M6 and M7, to three times the minimum width, since

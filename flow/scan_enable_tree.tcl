@@ -21,9 +21,9 @@ proc scan_enable_loads {net} {
 }
 
 # Splits {x y item} points into groups of at most limit, by halves across
-# the longer side of each group's box.
-proc split_points {points limit} {
-    if {[llength $points] <= $limit} { return [list $points] }
+# the longer side of each group's box. A span above 0 also splits every
+# group whose box has a larger half perimeter (in database units).
+proc split_points {points limit {span 0}} {
     set xs {}
     set ys {}
     foreach point $points {
@@ -32,11 +32,13 @@ proc split_points {points limit} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span > 0 && $width + $height > $span}]
+    if {[llength $points] < 2 || ([llength $points] <= $limit && !$wide)} { return [list $points] }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_points [lrange $sorted $half end] $limit]]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_points [lrange $sorted $half end] $limit $span]]
 }
 
 proc iterm_point {iterm} {
