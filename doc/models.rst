@@ -242,14 +242,21 @@ the ingress buffer, so the allocating edge is the one where the sequence's
 retire request that must wait ``RETIRE_WAIT`` cycles after the head result
 (P2) and the lines filled by results on consecutive edges (P3) are checked
 in ``+test=registers``. The case for P4 is not yet written. The RTL follows
-the fixed rule for M1 (a held write returns no slot) and P3 (the line queue
-entry lands one edge after the last merge write of its line is in the RAM),
-and P1 and M2 are settled in doc/interface.rst. P4 is not fixed in the RTL:
-the CAM frees a drained slot one cycle before the retire unit marks its tags
-written, so a retire request made in that cycle can close a reused slot's
-new line early. That costs an extra line write and can cut a line short of
-the closing rules in doc/interface.rst; it stays listed as open until the
-CAM frees the slot at the edge that marks the tags.
+the fixed rule for M1 (a held write returns no slot), P3 (the line queue
+entry lands one edge after the last merge write of its line is in the RAM)
+and P4 (the CAM frees a drained slot at the edge at which the retire unit
+marks its tags written). P1 and M2 are settled in doc/interface.rst, M2 with
+``STATUS.HELD_WRITE``.
+
+The P4 rule does not close the hazard in the RTL completely. The retire unit
+reads the tag state through its head view register and then registers the
+close request, so its request reaches the CAM two cycles after the tag state
+that it was made from, where the model's takes one. A request made from the
+view loaded at the marking edge can therefore still reach a new line that
+opened in the slot one edge later. Keeping the slot CLOSED for that extra
+edge removes it, but it lengthens every slot's round trip, and the scattered
+run then falls to 467 line writes per 1000 host cycles with 28 slots, below
+the 500 required. The remaining one-cycle window stays open.
 
 **M1. A held result line returns its slot after a core reset.** In 7 steps
 one result merges into slot 1, the line closes and is presented, the host

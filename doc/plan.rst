@@ -99,8 +99,8 @@ Data moves through the block as follows:
   CAM at R3 and is written into the merge buffer from R4.
 * A closed line goes through the line queue to the host writer, which reads
   its two rows, writes the line to the host and returns the slot through the
-  drain queue. The CAM then frees the slot and the retire unit marks the tags
-  that the slot carried as written.
+  drain queue. The retire unit then marks the tags that the slot carried as
+  written, and the CAM frees the slot.
 * The retire unit releases runs of answered and written tags at each ring head
   through the completion queue, and the host writer turns each run into one
   completion write.
@@ -168,9 +168,9 @@ Line slots
 
 Each of the ``OPEN_LINES`` slots is FREE, OPEN or CLOSED. An OPEN slot is in
 the CAM and takes merge writes. A CLOSED slot waits in the line queue or the
-host writer and is neither matched nor written. It becomes FREE in the cycle
-after the host writer returns it, when its word map and tags go to the retire
-unit.
+host writer and is neither matched nor written. When the host writer
+returns it, its word map and tags go to the retire unit, and it becomes FREE
+at the edge at which the retire unit marks those tags written.
 
 A line is closed when:
 
@@ -437,6 +437,9 @@ Crossings
    * - core in-reset status
      - core to fab
      - ``awb_sync``
+   * - held host write flag
+     - host to core
+     - ``awb_sync``, read as ``STATUS.HELD_WRITE``
    * - merge buffer rows
      - core to host
      - inside the macro, written before the line enters the line queue, so

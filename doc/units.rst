@@ -197,9 +197,10 @@ OPEN is dropped. The line queue entry is written one cycle after the close,
 so every merge write of the line is in the RAM before the entry becomes
 visible.
 
-A drained slot from the drain queue is popped in the cycle it is valid; in
-the next cycle its word map and tags go to the retire unit and the slot
-becomes FREE.
+A drained slot from the drain queue is popped in the cycle it is valid. In
+the next cycle its word map and tags go to the retire unit, and the slot
+becomes FREE at the edge at which the retire unit marks those tags written.
+``free_count`` counts the slot from the same edge.
 
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning
@@ -345,11 +346,19 @@ dq_push, dq_slot     out  1,5
 dq_full              in   1
 host_wr_*            out         ports, reg
 host_wr_ready        in   1
+held_write           out  1      reg, a write held through a core reset
+                                 is still presented
 ===================  ===  =====  ==========================================
 
 On ``rst_port`` without ``hard_rst_port`` (a reset from ``core_rst_n``
 alone), a write that is valid stays valid until it is accepted, and no new
 write is loaded. ``hard_rst_port`` clears ``host_wr_valid`` at once.
+
+``held_write`` is set at a host edge where ``rst_port`` and
+``host_wr_valid`` are high and the write is not accepted. It is cleared at
+the edge that accepts the write, or by ``hard_rst_port``. ``rst`` leaves it
+alone, so it lasts through a reset from ``core_rst_n`` exactly as the held
+write does.
 
 awb_ahb_regs (fab and core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +385,14 @@ ring_prod            in   64
 drop_pulse           in   1
 error_pulse          in   1
 idle                 in   1      all tags retired and all slots free
+held_write           in   1      host domain, from the host writer
 ===================  ===  =====  ==========================================
+
+``held_write`` passes ``u_held_write_sync`` (``awb_sync``, reset by
+``core_rst``) into the core domain and is read as ``STATUS.HELD_WRITE``.
+The synchronizer output falls at the second or third core edge after the
+host edge that accepts the write, so a read executed at the fourth core
+edge or later returns 0.
 
 Clock and test units
 ~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,8 @@ module awb_ahb_regs (
   input  wire [63:0]  ring_prod,
   input  wire         drop_pulse,
   input  wire         error_pulse,
-  input  wire         idle
+  input  wire         idle,
+  input  wire         held_write
 );
 
   localparam [1:0] TRANS_NONSEQ = 2'b10;
@@ -150,6 +151,19 @@ module awb_ahb_regs (
     .rst (1'b0),
     .d   (req),
     .q   (req_sync)
+  );
+
+  // HELD WRITE SYNC
+  // The flag comes from the host writer. This synchronizer is reset with the
+  // core and refills two cycles later, long before RESET_HOLD lets an access
+  // through.
+  wire held_write_sync;
+
+  awb_sync #(.WIDTH(1)) u_held_write_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (held_write),
+    .q   (held_write_sync)
   );
 
   // CORE SIDE HANDSHAKE
@@ -291,7 +305,7 @@ module awb_ahb_regs (
   always @(*) begin
     case (req_addr)
       ADDR_CTRL: read_value = {31'd0, enable};
-      ADDR_STATUS: read_value = {30'd0, idle, core_in_reset};
+      ADDR_STATUS: read_value = {29'd0, held_write_sync, idle, core_in_reset};
       ADDR_LINE_TIMEOUT: read_value = {24'd0, line_timeout};
       ADDR_RETIRE_WAIT: read_value = {24'd0, retire_wait};
       ADDR_RUN_HOLD: read_value = {24'd0, run_hold};

@@ -117,6 +117,9 @@ assign slot_closing     = slot_lookup_close | (close_grant & {OPEN_LINES{~any_lo
 assign closing          = any_lookup_close | any_grant;
 assign closing_slot     = any_lookup_close ? hit_slot : encode(close_grant);
 
+// DRAINED SLOT
+reg [SLOT_BITS-1:0] drained_slot;
+
 // ENTRIES
 genvar slot;
 genvar other;
@@ -149,7 +152,7 @@ generate
         assign fills          = &(map | word_select);
         assign keep_marks     = is_open & ~slot_closing[slot];
         assign retire_request = close_valid & (close_slot == slot);
-        assign drain          = dq_valid & (dq_slot == slot);
+        assign drain          = drained_valid & (drained_slot == slot);
 
         assign slot_open[slot]         = is_open;
         assign slot_free[slot]         = ~is_open & ~is_closed;
@@ -160,6 +163,9 @@ generate
         assign slot_map[8*slot +: 8]    = map;
 
         // Slot state
+        // A drained slot stays CLOSED until the edge at which the retire unit
+        // marks its tags written, so that a close request for the waiting head
+        // cannot reach a new line opened in it.
         always @(posedge clk) begin
             if (rst)
                 is_open <= 1'b0;
@@ -262,7 +268,7 @@ endgenerate
 // SLOT COUNTS
 wire [SLOT_BITS:0] free_count_next;
 
-assign free_count_next = free_count + {{SLOT_BITS{1'b0}}, dq_valid} - {{SLOT_BITS{1'b0}}, opened};
+assign free_count_next = free_count + {{SLOT_BITS{1'b0}}, drained_valid} - {{SLOT_BITS{1'b0}}, opened};
 
 always @(posedge clk) begin
     if (rst) begin
@@ -325,6 +331,7 @@ end
 // Taken only while dq_valid qualifies the queue word.
 always @(posedge clk) begin
     if (dq_valid) begin
+        drained_slot <= dq_slot;
         drained_map  <= slot_map[8*dq_slot +: 8];
         drained_tags <= slot_tags[72*dq_slot +: 72];
     end

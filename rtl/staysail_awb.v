@@ -238,6 +238,7 @@ module staysail_awb #(
   wire                 dq_push;
   wire [SLOT_BITS-1:0] dq_wslot;
   wire                 dq_full;
+  wire                 held_write;
 
   // DESCRIPTOR INGRESS AND ALLOCATION
   awb_desc_ingress u_desc_ingress (
@@ -473,7 +474,8 @@ module staysail_awb #(
     .host_wr_addr  (host_wr_addr),
     .host_wr_data  (host_wr_data),
     .host_wr_strb  (host_wr_strb),
-    .host_wr_kind  (host_wr_kind)
+    .host_wr_kind  (host_wr_kind),
+    .held_write    (held_write)
   );
 
   // REGISTERS
@@ -505,7 +507,8 @@ module staysail_awb #(
     .ring_prod     (ring_prod),
     .drop_pulse    (drop_pulse),
     .error_pulse   (error_pulse),
-    .idle          (idle)
+    .idle          (idle),
+    .held_write    (held_write)
   );
 
   // SCAN

@@ -112,13 +112,14 @@ reason = "in test mode the reset synchronizers are bypassed so that the tester d
 scheme = "synchroniser"
 from = [
   "u_ahb_regs.ack", "u_ahb_regs.core_in_reset", "u_ahb_regs.u_core_sync.d[0]",
+  "u_host_writer.held_write",
   "u_cpl_queue.u_fifo.read_bin[4]", "u_cpl_queue.u_fifo.read_gray",
   "u_cpl_queue.u_fifo.u_write_gray_sync.d", "u_drain_queue.u_fifo.read_bin[5]",
   "u_drain_queue.u_fifo.read_gray", "u_drain_queue.u_fifo.u_write_gray_sync.d",
   "u_line_queue.u_fifo.read_bin[5]", "u_line_queue.u_fifo.read_gray",
   "u_line_queue.u_fifo.u_write_gray_sync.d"
 ]
-reason = "Gray-coded queue pointers and the register handshake levels, each through a two-flop synchronizer"
+reason = "Gray-coded queue pointers, the register handshake levels and the host writer's held-write flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
