@@ -72,6 +72,7 @@ package awb_reference_pkg;
     awb_operation   untagged [$];
     awb_operation   operations [bit [17:0]];
     awb_result_list open_lines [bit [41:0]];
+    awb_result_list carried_lines [bit [41:0]];
     bit [63:0]      final_value [bit [44:0]];
 
     // STATISTICS
@@ -197,6 +198,8 @@ package awb_reference_pkg;
       era_pending = 1;
     endfunction
 
+    // Results lost in the reset move to carried_lines, because the write that was presented when the reset
+    // came may still leave after the next era has begun. Only one such write can follow.
     function void clear_era();
       bit [41:0] line;
       awb_result_list list;
@@ -208,8 +211,14 @@ package awb_reference_pkg;
       untagged.delete();
       operations.delete();
       final_value.delete();
+      carried_lines.delete();
       foreach (open_lines[line]) begin
         list = open_lines[line];
+        for (int index = 0; index < list.items.size(); index++) begin
+          if (!list.items[index].lost) continue;
+          if (!carried_lines.exists(line)) carried_lines[line] = new();
+          carried_lines[line].items.push_back(list.items[index]);
+        end
         for (int index = list.items.size() - 1; index >= 0; index--) begin
           if (list.items[index].lost) list.items.delete(index);
         end
@@ -327,12 +336,16 @@ package awb_reference_pkg;
         fail($sformatf("result line %011h written with no word", line));
         return;
       end
-      if (!open_lines.exists(line) || open_lines[line].items.size() < count) begin
+      if (open_lines.exists(line) && open_lines[line].items.size() >= count) begin
+        list = open_lines[line];
+      end else if (carried_lines.exists(line) && carried_lines[line].items.size() >= count) begin
+        list = carried_lines[line];
+        carried_lines.delete();
+      end else begin
         fail($sformatf("result line %011h written with words %08b, but only %0d of its results are taken and unwritten",
                        line, words, open_lines.exists(line) ? open_lines[line].items.size() : 0));
         return;
       end
-      list = open_lines[line];
       seen = 0;
       for (int index = 0; index < count; index++) begin
         operation = list.items[index];

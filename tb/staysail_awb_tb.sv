@@ -1713,40 +1713,66 @@ module staysail_awb_tb;
 
   // RESETS
 
-  // An error answer at ring 0's head has its record line held by the host through a core reset. Software
-  // clears ring 0 and sets CTRL.ENABLE while the write still waits, and once the host takes the write it finds
-  // the record of an operation that the reset lost. Clearing the queue again after the write was accepted
-  // leaves it empty.
-  task automatic held_record_case();
-    bit [15:0] seq;
-    bit [47:0] address;
-    bit [63:0] record;
-    int held_before;
+  // STATUS.HELD_WRITE is bit 2 of STATUS.
+  localparam bit [31:0] HELD_WRITE = 32'h4;
 
-    // record line of an error answer, held by the host
-    seq = issue(2'd0, fresh_line(0));
-    wait_all_tagged();
+  // Record line of an error answer at ring 0's head, held by the host through a core reset. It follows a
+  // core reset, so the operation is ring 0 sequence 0.
+  task automatic hold_record_over_reset();
+    add_descriptor(2'd0, fresh_line(0));
+    wait_tag(2'd0, 16'd0);
     host_stalled = 1;
-    respond(2'd0, seq, 1'b1);
+    respond(2'd0, 16'd0, 1'b1);
     for (int cycle = 0; cycle < 2000 && !(host_wr_valid && host_wr_kind); cycle++) @(posedge host_clk);
     if (!(host_wr_valid && host_wr_kind)) fail("no completion write appeared while host_wr_ready was held low");
     repeat (5) @(posedge host_clk);
-    held_before = held_writes;
     assert_reset(0);
     consumer_stop();
     repeat (20) @(posedge host_clk);
     release_reset(0);
+  endtask
 
-    // software clears ring 0 and enables while the write waits
+  // The host takes the held write. HELD_WRITE must fall within four core cycles of the accepting edge.
+  task automatic accept_held_write(string text);
+    int held_before;
+    realtime accepted;
+    bit [31:0] status;
+    held_before = held_writes;
+    host_stalled = 0;
+    for (int cycle = 0; cycle < 100 && held_writes == held_before; cycle++) @(posedge host_clk);
+    if (held_writes != held_before + 1) fail($sformatf("%s: the completion write held through the core reset was not accepted", text));
+    accepted = $realtime;
+    #(4.0 * core_period + 0.1);
+    reg_read(STATUS_ADDRESS, status);
+    if (status & HELD_WRITE) fail($sformatf("%s: STATUS reads %08h, HELD_WRITE still set more than four core cycles after the held write was accepted", text, status));
+  endtask
+
+  // An error answer at ring 0's head has its record line held by the host through a core reset. HELD_WRITE
+  // reads 1 until the host takes the write. Software that clears ring 0 and sets CTRL.ENABLE before that
+  // finds the record of an operation that the reset lost. Software that waits for HELD_WRITE to read 0 and
+  // only then clears ring 0 finds it empty.
+  task automatic held_record_case();
+    bit [47:0] address;
+    bit [63:0] record;
+    bit [31:0] status;
+
+    // a plain core reset first, so that ring 0 starts again at record 0
+    transport_on = 0;
+    error_permille = 0;
+    assert_reset(0);
+    run_core(10);
+    release_reset(0);
+    recover_after_reset();
+
+    // clearing while the write waits
+    hold_record_over_reset();
+    reg_check(STATUS_ADDRESS, 32'h2 | HELD_WRITE);
     program_rings();
     reg_write(CTRL_ADDRESS, 32'h1);
     register_errors_allowed = 0;
     if (!(host_wr_valid && host_wr_kind)) fail("the completion write held through the core reset was withdrawn");
-    host_stalled = 0;
-    for (int cycle = 0; cycle < 100 && held_writes == held_before; cycle++) @(posedge host_clk);
-    if (held_writes != held_before + 1) fail("the completion write held through the core reset was not accepted");
-
-    // software takes the stale record as new
+    reg_check(STATUS_ADDRESS, 32'h2 | HELD_WRITE);
+    accept_held_write("ring 0 cleared early");
     address = queue_base[0];
     record = host_memory.exists(address[47:3]) ? host_memory[address[47:3]] : 64'h0;
     consume_records(0);
@@ -1755,21 +1781,104 @@ module staysail_awb_tb;
     end else begin
       $display("software that cleared ring 0 before the held completion write was accepted took record %016h, of an operation lost in the reset", record);
     end
-
-    // clearing after the accept leaves the queue empty
     reg_write(CTRL_ADDRESS, 32'h0);
     program_rings();
-    consume_records(0);
-    if (consumer_index[0] != 16'd0) fail("software found a record in ring 0 cleared after the held completion write was accepted");
     consumer_on = 1;
     reg_write(CTRL_ADDRESS, 32'h1);
+    drain(2000);
+
+    // clearing once HELD_WRITE reads 0
+    hold_record_over_reset();
+    for (int poll = 0; poll < 3; poll++) begin
+      reg_check(STATUS_ADDRESS, 32'h2 | HELD_WRITE);
+      repeat (20) @(posedge core_clk);
+    end
+    if (!(host_wr_valid && host_wr_kind)) fail("the completion write held through the core reset was withdrawn");
+    accept_held_write("ring 0 cleared after HELD_WRITE");
+    reg_read(STATUS_ADDRESS, status);
+    if (status & HELD_WRITE) fail("software found HELD_WRITE still set after the held completion write was accepted");
+    program_rings();
+    consume_records(0);
+    if (consumer_index[0] != 16'd0) fail("software that cleared ring 0 once HELD_WRITE read 0 found a record in it");
+    register_errors_allowed = 0;
+    consumer_on = 1;
+    reg_write(CTRL_ADDRESS, 32'h1);
+  endtask
+
+  // A result line in slot 0, the only slot in use, is held by the host through a core reset. After the reset
+  // the first new line also opens in slot 0. The held write is accepted while that line is still open, and
+  // must not mark the new operation written, so its record may not leave before its own line write.
+  task automatic held_line_case();
+    bit [47:0] address;
+    bit [41:0] held_line;
+    bit [15:0] seq;
+    bit [7:0] intervals [3];
+    awb_operation operation;
+    int held_before;
+    drain(2000);
+    run_core(20);
+
+    // lone result line closed by FLUSH and held
+    address = fresh_line(0);
+    held_line = address[47:6];
+    seq = issue(2'd0, address);
+    wait_all_tagged();
+    host_stalled = 1;
+    respond(2'd0, seq, 1'b0);
+    wait_answered(2'd0, seq);
+    run_core(10);
+    flush_lines();
+    for (int cycle = 0; cycle < 2000 && !(host_wr_valid && host_wr_addr == held_line); cycle++) @(posedge host_clk);
+    if (!(host_wr_valid && !host_wr_kind && host_wr_addr == held_line)) fail("held line case: the result line was not presented to the stalled host");
+    held_before = held_writes;
+    assert_reset(0);
+    consumer_stop();
+    repeat (20) @(posedge host_clk);
+    release_reset(0);
+
+    // new lines open in slot 0 and up, and stay open while the host takes the held write
+    intervals = '{line_timeout_setting, retire_wait_setting, run_hold_setting};
+    line_timeout_setting = 8'd255;
+    retire_wait_setting = 8'd255;
+    program_rings();
+    reg_write(CTRL_ADDRESS, 32'h1);
+    register_errors_allowed = 0;
+    consumer_on = 1;
+    for (int ring = 0; ring < 4; ring++) begin
+      add_descriptor(2'(ring), fresh_line(ring));
+      wait_tag(2'(ring), 16'd0);
+      respond(2'(ring), 16'd0, 1'b0);
+      wait_answered(2'(ring), 16'd0);
+    end
+    run_core(10);
+    if (!(host_wr_valid && host_wr_addr == held_line)) fail("held line case: the result line held through the core reset was withdrawn");
+    host_stalled = 0;
+    for (int cycle = 0; cycle < 100 && held_writes == held_before; cycle++) @(posedge host_clk);
+    if (held_writes != held_before + 1) fail("held line case: the result line held through the core reset was not accepted");
+    run_core(150);
+    for (int ring = 0; ring < 4; ring++) begin
+      operation = model.find(2'(ring), 16'd0);
+      if (operation == null) fail($sformatf("held line case: ring %0d sequence 0 is unknown", ring));
+      else if (operation.result_written || operation.record_written) begin
+        fail($sformatf("held line case: ring %0d sequence 0, in a line opened after the reset, was %s before FLUSH", ring,
+                       operation.record_written ? "completed" : "written"));
+      end
+    end
+
+    // FLUSH writes the new lines, and only then their records
+    flush_lines();
+    for (int ring = 0; ring < 4; ring++) wait_record(2'(ring), 16'd0, 600);
+    line_timeout_setting = intervals[0];
+    retire_wait_setting = intervals[1];
+    run_hold_setting = intervals[2];
+    set_intervals(intervals[0], intervals[1], intervals[2]);
   endtask
 
   task automatic test_core_reset();
     int held_before;
     watchdog_ns = 25000.0;
     start_block(4'd7, 4'd8, 4'd7, 4'd8);
-    held_record_case();
+    held_line_case();
     traffic_mode = TRAFFIC_MIXED;
     response_window = 16;
     error_permille = 20;
@@ -1801,6 +1910,8 @@ module staysail_awb_tb;
     recover_after_reset();
     host_ready_permille = 900;
     run_core(500);
+    drain(4000);
+    held_record_case();
     finish_test(4000);
   endtask
 
@@ -2016,15 +2127,18 @@ module staysail_awb_tb;
 
   // DUPLICATE, SPURIOUS AND LATE RESPONSES
 
-  // The response for a ring's next sequence is sent so that it is taken at the edge where that sequence's
-  // desc_tag_valid rises, which is the edge that allocates it. It is live, and the operation's own response
-  // after the tag is the duplicate. Taken one edge earlier, the sequence is not yet in the window, so that
-  // response is dropped and the later one is live.
+  // A sequence enters the window at the core edge at which the allocator takes its descriptor, the edge after
+  // which desc_tag_valid is high with that sequence. A response taken at that edge is live and is merged, and
+  // the operation's own response after the tag is then a duplicate. A response taken one edge earlier is
+  // outside the window, so it is dropped and counted, and the later one is live.
   task automatic allocating_edge_case(bit [1:0] ring, bit early);
     bit [15:0] seq;
     bit [47:0] address;
     bit [63:0] result;
+    bit [63:0] second;
     bit [63:0] written;
+    bit [15:0] drops_before;
+    bit [31:0] count;
     longint descriptor_due;
     longint response_due;
     string text;
@@ -2033,6 +2147,7 @@ module staysail_awb_tb;
     run_core(4);
     @(posedge core_clk);
     #(core_period * 0.2);
+    drops_before = model.drop_count;
     descriptor_due = core_cycle + 2;
     response_due = early ? descriptor_due : descriptor_due + 1;
     address = fresh_line(ring) + 48'd8;
@@ -2041,19 +2156,30 @@ module staysail_awb_tb;
     inject(make_response(ring, seq, 1'b0, result), response_due, 0, 0);
     wait_tag(ring, seq);
     wait_injected();
-    if (early) text = $sformatf("ring %0d sequence %0d, response taken one edge before its tag", ring, seq);
-    else text = $sformatf("ring %0d sequence %0d, response taken at the edge of its tag", ring, seq);
+    if (early) text = $sformatf("ring %0d sequence %0d, response taken one edge before the allocator took its descriptor", ring, seq);
+    else text = $sformatf("ring %0d sequence %0d, response taken at the edge at which the allocator took its descriptor", ring, seq);
     if (descriptor_edge != descriptor_due || response_edge != response_due || tag_edge != response_edge + (early ? 1 : 0)) begin
-      fail($sformatf("%s: descriptor, tag and response at core edges %0d, %0d and %0d, not as planned", text, descriptor_edge, tag_edge, response_edge));
+      fail($sformatf("%s: descriptor port, allocation (desc_tag_valid) and response at core edges %0d, %0d and %0d, not as planned",
+                     text, descriptor_edge, tag_edge, response_edge));
     end
 
-    respond(ring, seq, 1'b0);
+    // the operation's own response after its tag
+    for (int index = 0; index < issued.size(); index++) begin
+      if (issued[index].ring == ring && issued[index].seq == seq) begin
+        issued.delete(index);
+        break;
+      end
+    end
+    second = new_result();
+    inject(make_response(ring, seq, 1'b0, second), 0, 0, 0);
     wait_injected();
     wait_written(ring, seq, 600);
     written = host_memory.exists(address[47:3]) ? host_memory[address[47:3]] : 64'h0;
-    if (!early && written != result) fail($sformatf("%s: the response was dropped, host memory holds %016h instead of its result %016h", text, written, result));
-    if (early && written == result) fail($sformatf("%s: the response was merged although its sequence was not yet allocated", text));
-    reg_check(DROP_COUNT_ADDRESS, {16'h0, model.drop_count});
+    if (!early && written != result) fail($sformatf("%s: it was not live, host memory holds %016h instead of its result %016h", text, written, result));
+    if (early && written != second) fail($sformatf("%s: host memory holds %016h instead of the result %016h of the live response after the tag", text, written, second));
+    if (model.drop_count != drops_before + 16'd1) fail($sformatf("%s: %0d responses dropped, 1 expected", text, model.drop_count - drops_before));
+    reg_read(DROP_COUNT_ADDRESS, count);
+    if (count != {16'h0, model.drop_count}) fail($sformatf("%s: DROP_COUNT reads %0d, expected %0d", text, count, model.drop_count));
   endtask
 
   task automatic test_duplicates();
@@ -2085,7 +2211,7 @@ module staysail_awb_tb;
     inject(make_response(2'd3, 16'd5, 1'b0, new_result()), 0, 0, 0);
     wait_injected();
 
-    // a response for the next sequence at the edge that allocates it, and one edge before
+    // a response at the edge at which the allocator takes the descriptor, and one edge earlier
     allocating_edge_case(2'd1, 1'b0);
     allocating_edge_case(2'd1, 1'b1);
 
@@ -2775,6 +2901,73 @@ module staysail_awb_tb;
     end
   endtask
 
+  // RETIRE REQUEST AFTER A DRAIN
+
+  // The ring 0 head line is closed by its own retire request and held by the host, while the retire unit
+  // asks for it again every four cycles with RETIRE_WAIT 3. The host then takes it, and first results of
+  // rings 1 to 3, one per core edge, open new lines around the edge at which its slot drains, so one of them
+  // reopens that slot. Only FLUSH may close these lines. Each pass moves the host release by one core cycle
+  // against the requests.
+  localparam int RACE_LINES = 10;
+  localparam int RACE_LEAD = 2;
+
+  task automatic retire_race_case();
+    bit [15:0] blocker [4];
+    bit [15:0] head;
+    bit [47:0] address;
+    bit [41:0] head_line;
+    bit [1:0]  ring [RACE_LINES];
+    bit [15:0] first [RACE_LINES];
+    bit [41:0] line [RACE_LINES];
+    set_intervals(8'd255, 8'd3, 8'd64);
+    for (int other = 1; other < 4; other++) blocker[other] = issue(2'(other), fresh_line(other));
+
+    for (int pass = 0; pass < 8; pass++) begin
+      // ring 0 head alone, and two-word lines of rings 1 to 3
+      address = fresh_line(0);
+      head_line = address[47:6];
+      head = issue(2'd0, address);
+      for (int index = 0; index < RACE_LINES; index++) begin
+        ring[index] = 2'(1 + index % 3);
+        address = fresh_line(ring[index]);
+        line[index] = address[47:6];
+        first[index] = issue(ring[index], address);
+        void'(issue(ring[index], address + 48'd8));
+      end
+      wait_all_tagged();
+
+      // head line closed by its retire request and held
+      host_stalled = 1;
+      respond(2'd0, head, 1'b0);
+      for (int cycle = 0; cycle < 300 && !(host_wr_valid && host_wr_addr == head_line); cycle++) @(posedge core_clk);
+      if (!(host_wr_valid && host_wr_addr == head_line)) fail("retire race case: the ring 0 head line was not presented to the stalled host");
+      run_core(20 + pass);
+
+      // host takes it while new lines open on consecutive edges
+      host_stalled = 0;
+      for (int index = 0; index < RACE_LINES; index++) respond(ring[index], first[index], 1'b0, RACE_LEAD + index);
+      wait_injected();
+      run_core(30);
+      for (int index = 0; index < RACE_LINES; index++) respond(ring[index], first[index] + 16'd1, 1'b0);
+      wait_injected();
+      run_core(10);
+      flush_lines();
+      for (int index = 0; index < RACE_LINES; index++) wait_written(ring[index], first[index] + 16'd1, 300);
+      wait_record(2'd0, head, 400);
+      for (int index = 0; index < RACE_LINES; index++) begin
+        if (writes_of(line[index]) != 1) begin
+          fail($sformatf("retire race pass %0d: line %011h, opened while the ring 0 head line drained, went out in %0d writes with only FLUSH to close it",
+                         pass, line[index], writes_of(line[index])));
+        end
+      end
+    end
+
+    for (int other = 1; other < 4; other++) respond(2'(other), blocker[other], 1'b0);
+    wait_injected();
+    flush_lines();
+    drain(3000);
+  endtask
+
   // REGISTERS
 
   task automatic check_all_registers();
@@ -2802,6 +2995,8 @@ module staysail_awb_tb;
     bring_up();
 
     // reset values
+    reg_read(STATUS_ADDRESS, data);
+    if (data & HELD_WRITE) fail($sformatf("STATUS reads %08h after a plain reset, with HELD_WRITE set", data));
     reg_check(STATUS_ADDRESS, 32'h2);
     check_all_registers();
     foreach (unlisted[index]) reg_check(unlisted[index], 32'h0);
@@ -2995,6 +3190,7 @@ module staysail_awb_tb;
     set_intervals(8'd255, 8'd255, 8'd2);
     run_hold_join(8'd2);
     drain(1000);
+    retire_race_case();
 
     // a little random traffic, then the final state of every register
     set_intervals(8'd64, 8'd32, 8'd64);
