@@ -55,7 +55,9 @@ those of ``make model``.
        earlier operations.
      - ``+test=core_reset`` and ``+test=host_reset``, with old responses
        before the enable that must be dropped and counted with no host write.
-       Both passed on RTL.
+       Both pass these checks on RTL. ``+test=core_reset`` then fails at its
+       last case, the ``STATUS.HELD_WRITE`` read of the M2 case
+       (doc/models.rst), which the frozen RTL does not have yet.
    * - 4
      - Scattered results opened lines faster than the host drained them, so
        the slots ran out. R3 then held a response for a slot round trip, with
@@ -78,7 +80,10 @@ those of ``make model``.
      - major
      - R1 tests and sets the answered bit in one cycle.
      - ``+test=duplicates``, with copies one, two and ten cycles behind, and
-       the pipeline model. Passed on RTL; the property holds in the pipeline model.
+       the pipeline model. The same run takes a response at the edge at
+       which the allocator takes its descriptor, which is live, and one an
+       edge earlier, which is dropped and counted. Passed on RTL; the
+       property holds in the pipeline model.
    * - 6
      - A core or host reset shorter than one ``fab_clk`` period was missed by
        the two-flop sync of the in-reset status. The core then repeated the
@@ -101,7 +106,8 @@ those of ``make model``.
        from the second.
      - ``+test=core_reset``, ``+test=host_reset`` and ``+test=fab_reset``,
        each reset asserted mid-cycle with traffic on every port and an access
-       in the first cycle after it ends. All three passed on RTL.
+       in the first cycle after it ends. All three pass these checks on RTL,
+       and ``+test=core_reset`` fails later at the M2 case, as in finding 3.
    * - 8
      - The first outline of 266 x 66 um was at 55% with cells and macros
        alone. Taps, about 3,200 macro hold buffers, the trees and repair
@@ -205,7 +211,9 @@ those of ``make model``.
      - major
      - ``host_wr_valid`` and its payload held until accepted. Only
        ``host_rst_n`` clears it at once.
-     - ``+test=core_reset``. Passed on RTL.
+     - ``+test=core_reset``, in mid-traffic and in the M1 case, where the
+       held result line is accepted after a new line has opened in its slot.
+       Both pass on RTL. The run fails later at the M2 case, as in finding 3.
    * - 19
      - The plan bounded host-to-core Gray pointers by the destination period,
        1.111 ns, which exceeds the 1.0 ns host period, so two pointer changes

@@ -232,24 +232,40 @@ Each counterexample below was found with the rule as first written. The
 model now carries the fix, and the bench case named should reproduce the
 failure on the RTL.
 
-The held write across a core reset (M1) and the held completion write that
-software finds in a queue cleared too early (M2) are checked in
-``+test=core_reset``. The response taken at the edge that allocates its
-sequence (P1) is in ``+test=duplicates``, with a second one taken an edge
-earlier, which must be dropped. In the RTL a descriptor waits one cycle in
-the ingress buffer, so the allocating edge is the one where the sequence's
-``desc_tag_valid`` rises, and the bench aims the response at that edge. The
-retire request that must wait ``RETIRE_WAIT`` cycles after the head result
-(P2) and the lines filled by results on consecutive edges (P3) are checked
-in ``+test=registers``. The case for P4 is not yet written. The RTL follows
-the fixed rule for M1 (a held write returns no slot) and P3 (the line queue
-entry lands one edge after the last merge write of its line is in the RAM),
-and P1 and M2 are settled in doc/interface.rst. P4 is not fixed in the RTL:
-the CAM frees a drained slot one cycle before the retire unit marks its tags
-written, so a retire request made in that cycle can close a reused slot's
-new line early. That costs an extra line write and can cut a line short of
-the closing rules in doc/interface.rst; it stays listed as open until the
-CAM frees the slot at the edge that marks the tags.
+Each counterexample has a directed case in the bench:
+
+* M1 is ``held_line_case`` at the start of ``+test=core_reset``. The held
+  result line is the only line in use, so it is in slot 0, and after the
+  reset the first new line opens in slot 0 again. ``host_wr_ready`` stays
+  low across the reset until four new lines are open, then the held write
+  is accepted. For 150 core cycles after that no new operation may be
+  written or completed, and after ``FLUSH`` each record must follow its
+  own line write. It passes on the frozen RTL.
+* M2 is ``held_record_case`` at the end of ``+test=core_reset``. A
+  completion write is held through ``core_rst_n`` alone. ``STATUS`` must
+  read ``0x6`` (``IDLE`` and ``HELD_WRITE``) after the reset and for as long
+  as the write waits, and ``HELD_WRITE`` must read 0 in a read that starts
+  four core cycles after the accepting edge. Software that clears ring 0
+  before that finds the stale record. Software that clears it once
+  ``HELD_WRITE`` reads 0 finds the queue empty. On the frozen RTL, which has
+  no ``HELD_WRITE`` yet, it fails with ``register 004 reads 00000002,
+  expected 00000006``.
+* P1 is ``allocating_edge_case`` in ``+test=duplicates``. The descriptor
+  port edge is planned so that the allocator takes the descriptor one edge
+  later, and the bench checks that ``desc_tag_valid`` is high after that
+  edge. A response taken at that edge must be merged. One taken an edge
+  earlier must be dropped, and the operation's own response after the tag
+  must then be written. Each case must add exactly one to ``DROP_COUNT``.
+  It passes on the frozen RTL.
+* P2 is ``retire_wait_bound`` and the ``RETIRE_WAIT 16`` case in
+  ``+test=registers``, and P3 is ``fill_close_pass`` there. Both pass.
+* P4 is ``retire_race_case`` in ``+test=registers``, described below. It
+  fails on the frozen RTL.
+
+The RTL follows the fixed rule for M1 (a held write returns no slot) and P3
+(the line queue entry lands one edge after the last merge write of its line
+is in the RAM), and P1 and M2 are settled in doc/interface.rst. P4 is not
+fixed in the RTL.
 
 **M1. A held result line returns its slot after a core reset.** In 7 steps
 one result merges into slot 1, the line closes and is presented, the host
@@ -318,6 +334,35 @@ are marked written one cycle later. In that cycle the head is still answered
 and not written, so the retire unit asks for a FREE slot, which may already
 hold a new line. Again only an extra line write results. The model now frees
 the slot at the edge where its tags are marked written. The CAM must do the
-same. Bench case: a ring head whose line drains at the moment its
-``RETIRE_WAIT`` runs out, with a new line opened in the next cycle. The new
-line must not be closed early.
+same.
+
+The bench case runs eight passes with ``LINE_TIMEOUT`` 255 and
+``RETIRE_WAIT`` 3. The ring 0 head line is closed by its own retire request
+and held by a stalled host, and the retire unit goes on asking for its slot
+every four cycles. The host then takes the line, and first results of rings
+1 to 3, whose heads are held by unanswered operations, open ten new lines on
+consecutive edges around the drain. Their second results follow 30 cycles
+later and ``FLUSH`` closes them, so each must leave in exactly one write. Each
+pass moves the host release one core cycle further against the requests.
+
+On the frozen RTL the first pass fails::
+
+  ERROR at 12261.169 ns: retire race pass 0: line 0e880c0005f, opened while
+  the ring 0 head line drained, went out in 2 writes with only FLUSH to close it
+
+While the case was written, the CAM and retire signals were traced. In that
+pass the slot drains (``dq_valid``) in cycle N, a new line opens in it from
+the lookup in cycle N+1, and the retire unit names the slot again in cycle
+N+3, which closes the new line.
+
+Note that the retire unit asks from a registered head view, which shows a
+drained tag as written one cycle after its state bit is set. Its last stale
+request can therefore come two cycles after ``drained_valid``, one cycle later
+than in the model. We also ran the case on a copy of the RTL in which the CAM
+frees a slot at the edge where ``drained_valid`` marks its tags written. Pass
+0 still failed in the same way, with line 0e88040006b in 2 writes: the
+lookup one cycle later took the slot, and the request that followed closed it. The CAM must therefore free
+the slot only once the head view can show the tags written, one edge later
+still, or the retire unit must drop a request for a head whose tags are being
+marked. The case stays as it is, and it must pass on the fixed RTL.
+

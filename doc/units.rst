@@ -278,6 +278,31 @@ record line address bits 47:6 (42), first record offset (3), count minus one
 (3), phase (1), error bit of each record (8, record ``i`` of the run on bit
 ``i``) and first sequence (16).
 
+One mutant of this unit survives every bench run, and no input can make it
+change an output. It inverts ``answered_even[3]`` of ring 0 where
+``answered_pair`` is formed for ``head[3]`` = 1, which is bit 11 of
+``answered_pair``. With ``head[3]`` = 1 the lower eight bits of the pair are
+the head's own group and bits 8 to 15 are the next group of eight sequences,
+so bit 11 is sequence 3 of the next group. The head view takes
+``answered_pair[head[2:0] +: 8]``, so the bit reaches ``view_answered`` only
+while ``head[2:0]`` is at least 4, at position ``p = 11 - head[2:0]``, where
+``head[2:0] + p`` is 11.
+
+``view_answered`` feeds three terms, and the bit is masked in each:
+
+* ``ready`` and ``next_waiting`` are both ANDed with ``view_limit``, whose
+  ``line_ok`` term for position ``p`` is ``prod[2:0] <= 7 - p``. ``head`` and
+  ``prod`` are reset to 0 together and both advance by ``run_last + 1`` at
+  every push, so ``prod[2:0]`` always equals ``head[2:0]``. Every position in
+  the next group has ``head[2:0] + p >= 8``, so its ``line_ok`` is 0.
+* ``head_waiting`` reads only position 0, which is the head itself.
+
+The run, its length, its error bits, the hold counter, the release, the
+close request and ``cq_data`` therefore never see the inverted bit, and
+nothing else reads the view. The mutant is equivalent to the design. The
+proof that ``signoff`` tries on each survivor does not settle it within its
+time, so it stays in the report as a survivor.
+
 awb_async_fifo and the three queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
