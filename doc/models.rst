@@ -260,12 +260,12 @@ Each counterexample has a directed case in the bench:
 * P2 is ``retire_wait_bound`` and the ``RETIRE_WAIT 16`` case in
   ``+test=registers``, and P3 is ``fill_close_pass`` there. Both pass.
 * P4 is ``retire_race_case`` in ``+test=registers``, described below. It
-  fails on the frozen RTL.
+  fails on the frozen RTL and passes with the CAM changes described there.
 
 The RTL follows the fixed rule for M1 (a held write returns no slot) and P3
 (the line queue entry lands one edge after the last merge write of its line
-is in the RAM), and P1 and M2 are settled in doc/interface.rst. P4 is not
-fixed in the RTL.
+is in the RAM), and P1 and M2 are settled in doc/interface.rst. P4 is fixed
+in the CAM.
 
 **M1. A held result line returns its slot after a core reset.** In 7 steps
 one result merges into slot 1, the line closes and is presented, the host
@@ -333,7 +333,7 @@ the head tag's slot is drained and becomes FREE at the pop, while its tags
 are marked written one cycle later. In that cycle the head is still answered
 and not written, so the retire unit asks for a FREE slot, which may already
 hold a new line. Again only an extra line write results. The model now frees
-the slot at the edge where its tags are marked written. The CAM must do the
+the slot at the edge where its tags are marked written, and the CAM does the
 same.
 
 The bench case runs eight passes with ``LINE_TIMEOUT`` 255 and
@@ -361,8 +361,17 @@ request can therefore come two cycles after ``drained_valid``, one cycle later
 than in the model. We also ran the case on a copy of the RTL in which the CAM
 frees a slot at the edge where ``drained_valid`` marks its tags written. Pass
 0 still failed in the same way, with line 0e88040006b in 2 writes: the
-lookup one cycle later took the slot, and the request that followed closed it. The CAM must therefore free
-the slot only once the head view can show the tags written, one edge later
-still, or the retire unit must drop a request for a head whose tags are being
-marked. The case stays as it is, and it must pass on the fixed RTL.
+lookup one cycle later took the slot, and the request that followed closed
+it.
+
+The CAM now also drops a retire request that names the slot which
+``drained_valid`` named two cycles before. That is exactly the request made
+from the head view loaded at the edge that marks the tags written. Earlier
+requests find the slot CLOSED or FREE, later views show the head written,
+and a request for a line opened in the slot cannot reach the CAM before the
+fourth cycle after the line opens (doc/units.rst, awb_line_cam). The slot
+is still freed at the edge that marks its tags written, so the slot round
+trip is unchanged, and the scattered run still gives 500 line writes per
+1000 host cycles. With this change ``retire_race_case`` passes all eight
+passes, and ``+test=registers`` passes.
 

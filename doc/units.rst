@@ -202,6 +202,28 @@ the next cycle its word map and tags go to the retire unit, and the slot
 becomes FREE at the edge at which the retire unit marks those tags written.
 ``free_count`` counts the slot from the same edge.
 
+The retire unit can still ask for a drained slot after it is FREE, because
+it registers each request from a head view that was itself loaded at the
+edge before. We name the edges of one drain as follows:
+
+* E1 pops the slot and loads ``drained_valid``.
+* E2 marks the slot's tags written and makes the slot FREE.
+* E3 is the earliest edge at which a lookup opens a new line in the slot.
+
+The head view loaded at E2 was read before the tags were marked, so it
+still shows the head waiting. Its request reaches the CAM in the cycle
+after E3, when the new line may be OPEN. The CAM therefore drops a retire
+request that names the slot ``drained_valid`` named two cycles before. A
+request made from an earlier view arrives while the slot is CLOSED or FREE
+and is dropped as for any entry that is not OPEN. Views loaded at E3 or
+later show the head written and make no request for the drained line.
+
+The drop never loses a request for the new line. Every result in that line
+was marked answered at E1 or later, two cycles before its lookup, and the
+retire unit asks only after the head has waited three cycles in its view.
+A request for the line therefore reaches the CAM in the fourth cycle after
+E3 at the earliest, whatever ``RETIRE_WAIT`` is, including 0.
+
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning
 ===================  ===  =====  ==========================================
@@ -245,6 +267,9 @@ producer index and timers. It owns the test and set of R1.
 * When a ring's head tag is answered and not written and the head has not
   moved for ``RETIRE_WAIT`` cycles, the unit asks the CAM to close the
   tag's slot, and asks again every ``RETIRE_WAIT`` cycles while it waits.
+  The request is registered from the registered head view, so the last
+  request for a drained slot can arrive after the slot has reopened. The
+  CAM drops that request (awb_line_cam above).
 
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning

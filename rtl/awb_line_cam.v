@@ -119,6 +119,21 @@ assign closing_slot     = any_lookup_close ? hit_slot : encode(close_grant);
 
 // DRAINED SLOT
 reg [SLOT_BITS-1:0] drained_slot;
+reg                 freed_valid;
+reg [SLOT_BITS-1:0] freed_slot;
+reg                 stale_valid;
+reg [SLOT_BITS-1:0] stale_slot;
+wire                close_stale;
+
+// Stale close requests
+// A retire request is registered from a head view that was loaded one edge
+// earlier. The slot pops at E1, is freed as its tags are marked written at
+// E2 and can reopen at E3, but the view loaded at E2 still shows the head
+// unwritten, so its request arrives in the cycle after E3. A request for the
+// slot that drained_valid named two cycles before is therefore dropped. A
+// request for a line opened at E3 comes in the fourth cycle after E3 at the
+// earliest.
+assign close_stale = stale_valid & (stale_slot == close_slot);
 
 // ENTRIES
 genvar slot;
@@ -151,7 +166,7 @@ generate
         assign merge          = slot_hit[slot] & ~word_used;
         assign fills          = &(map | word_select);
         assign keep_marks     = is_open & ~slot_closing[slot];
-        assign retire_request = close_valid & (close_slot == slot);
+        assign retire_request = close_valid & ~close_stale & (close_slot == slot);
         assign drain          = drained_valid & (drained_slot == slot);
 
         assign slot_open[slot]         = is_open;
@@ -335,6 +350,21 @@ always @(posedge clk) begin
         drained_map  <= slot_map[8*dq_slot +: 8];
         drained_tags <= slot_tags[72*dq_slot +: 72];
     end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        freed_valid <= 1'b0;
+        stale_valid <= 1'b0;
+    end else begin
+        freed_valid <= drained_valid;
+        stale_valid <= freed_valid;
+    end
+end
+
+always @(posedge clk) begin
+    freed_slot <= drained_slot;
+    stale_slot <= freed_slot;
 end
 
 endmodule
