@@ -55,9 +55,10 @@ those of ``make model``.
        earlier operations.
      - ``+test=core_reset`` and ``+test=host_reset``, with old responses
        before the enable that must be dropped and counted with no host write.
-       Both pass these checks on RTL. ``+test=core_reset`` then fails at its
-       last case, the ``STATUS.HELD_WRITE`` read of the M2 case
-       (doc/models.rst), which the frozen RTL does not have yet.
+       Both pass these checks on RTL. ``+test=core_reset`` then fails in its
+       last case, the M2 case (doc/models.rst), in the drain after ring 0 is
+       cleared early, where the bench's reference model still expects the
+       stale record.
    * - 4
      - Scattered results opened lines faster than the host drained them, so
        the slots ran out. R3 then held a response for a slot round trip, with
