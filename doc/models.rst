@@ -362,7 +362,8 @@ than in the model. We also ran the case on a copy of the RTL in which the CAM
 frees a slot at the edge where ``drained_valid`` marks its tags written. Pass
 0 still failed in the same way, with line 0e88040006b in 2 writes: the
 lookup one cycle later took the slot, and the request that followed closed
-it.
+it. With that change alone in the RTL, the case as it now stands fails at
+pass 7, with line 0e8804000a3 in 2 writes.
 
 The CAM now also drops a retire request that names the slot which
 ``drained_valid`` named two cycles before. That is exactly the request made
