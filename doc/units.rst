@@ -197,9 +197,32 @@ OPEN is dropped. The line queue entry is written one cycle after the close,
 so every merge write of the line is in the RAM before the entry becomes
 visible.
 
-A drained slot from the drain queue is popped in the cycle it is valid; in
-the next cycle its word map and tags go to the retire unit and the slot
-becomes FREE.
+A drained slot from the drain queue is popped in the cycle it is valid. In
+the next cycle its word map and tags go to the retire unit, and the slot
+becomes FREE at the edge at which the retire unit marks those tags written.
+``free_count`` counts the slot from the same edge.
+
+The retire unit can still ask for a drained slot after it is FREE, because
+it registers each request from a head view that was itself loaded at the
+edge before. We name the edges of one drain as follows:
+
+* E1 pops the slot and loads ``drained_valid``.
+* E2 marks the slot's tags written and makes the slot FREE.
+* E3 is the earliest edge at which a lookup opens a new line in the slot.
+
+The head view loaded at E2 was read before the tags were marked, so it
+still shows the head waiting. Its request reaches the CAM in the cycle
+after E3, when the new line may be OPEN. The CAM therefore drops a retire
+request that names the slot ``drained_valid`` named two cycles before. A
+request made from an earlier view arrives while the slot is CLOSED or FREE
+and is dropped as for any entry that is not OPEN. Views loaded at E3 or
+later show the head written and make no request for the drained line.
+
+The drop never loses a request for the new line. Every result in that line
+was marked answered at E1 or later, two cycles before its lookup, and the
+retire unit asks only after the head has waited three cycles in its view.
+A request for the line therefore reaches the CAM in the fourth cycle after
+E3 at the earliest, whatever ``RETIRE_WAIT`` is, including 0.
 
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning
@@ -244,6 +267,9 @@ producer index and timers. It owns the test and set of R1.
 * When a ring's head tag is answered and not written and the head has not
   moved for ``RETIRE_WAIT`` cycles, the unit asks the CAM to close the
   tag's slot, and asks again every ``RETIRE_WAIT`` cycles while it waits.
+  The request is registered from the registered head view, so the last
+  request for a drained slot can arrive after the slot has reopened. The
+  CAM drops that request (awb_line_cam above).
 
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning
@@ -277,6 +303,31 @@ Completion queue entry, ``cq_data[74:0]`` from the top bit down: ring (2),
 record line address bits 47:6 (42), first record offset (3), count minus one
 (3), phase (1), error bit of each record (8, record ``i`` of the run on bit
 ``i``) and first sequence (16).
+
+One mutant of this unit survives every bench run, and no input can make it
+change an output. It inverts ``answered_even[3]`` of ring 0 where
+``answered_pair`` is formed for ``head[3]`` = 1, which is bit 11 of
+``answered_pair``. With ``head[3]`` = 1 the lower eight bits of the pair are
+the head's own group and bits 8 to 15 are the next group of eight sequences,
+so bit 11 is sequence 3 of the next group. The head view takes
+``answered_pair[head[2:0] +: 8]``, so the bit reaches ``view_answered`` only
+while ``head[2:0]`` is at least 4, at position ``p = 11 - head[2:0]``, where
+``head[2:0] + p`` is 11.
+
+``view_answered`` feeds three terms, and the bit is masked in each:
+
+* ``ready`` and ``next_waiting`` are both ANDed with ``view_limit``, whose
+  ``line_ok`` term for position ``p`` is ``prod[2:0] <= 7 - p``. ``head`` and
+  ``prod`` are reset to 0 together and both advance by ``run_last + 1`` at
+  every push, so ``prod[2:0]`` always equals ``head[2:0]``. Every position in
+  the next group has ``head[2:0] + p >= 8``, so its ``line_ok`` is 0.
+* ``head_waiting`` reads only position 0, which is the head itself.
+
+The run, its length, its error bits, the hold counter, the release, the
+close request and ``cq_data`` therefore never see the inverted bit, and
+nothing else reads the view. The mutant is equivalent to the design. The
+proof that ``signoff`` tries on each survivor does not settle it within its
+time, so it stays in the report as a survivor.
 
 awb_async_fifo and the three queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,11 +396,19 @@ dq_push, dq_slot     out  1,5
 dq_full              in   1
 host_wr_*            out         ports, reg
 host_wr_ready        in   1
+held_write           out  1      reg, a write held through a core reset
+                                 is still presented
 ===================  ===  =====  ==========================================
 
 On ``rst_port`` without ``hard_rst_port`` (a reset from ``core_rst_n``
 alone), a write that is valid stays valid until it is accepted, and no new
 write is loaded. ``hard_rst_port`` clears ``host_wr_valid`` at once.
+
+``held_write`` is set at a host edge where ``rst_port`` and
+``host_wr_valid`` are high and the write is not accepted. It is cleared at
+the edge that accepts the write, or by ``hard_rst_port``. ``rst`` leaves it
+alone, so it lasts through a reset from ``core_rst_n`` exactly as the held
+write does.
 
 awb_ahb_regs (fab and core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +435,14 @@ ring_prod            in   64
 drop_pulse           in   1
 error_pulse          in   1
 idle                 in   1      all tags retired and all slots free
+held_write           in   1      host domain, from the host writer
 ===================  ===  =====  ==========================================
+
+``held_write`` passes ``u_held_write_sync`` (``awb_sync``, reset by
+``core_rst``) into the core domain and is read as ``STATUS.HELD_WRITE``.
+The synchronizer output falls at the second or third core edge after the
+host edge that accepts the write, so a read executed at the fourth core
+edge or later returns 0.
 
 Clock and test units
 ~~~~~~~~~~~~~~~~~~~~

@@ -117,6 +117,24 @@ assign slot_closing     = slot_lookup_close | (close_grant & {OPEN_LINES{~any_lo
 assign closing          = any_lookup_close | any_grant;
 assign closing_slot     = any_lookup_close ? hit_slot : encode(close_grant);
 
+// DRAINED SLOT
+reg [SLOT_BITS-1:0] drained_slot;
+reg                 freed_valid;
+reg [SLOT_BITS-1:0] freed_slot;
+reg                 stale_valid;
+reg [SLOT_BITS-1:0] stale_slot;
+wire                close_stale;
+
+// Stale close requests
+// A retire request is registered from a head view that was loaded one edge
+// earlier. The slot pops at E1, is freed as its tags are marked written at
+// E2 and can reopen at E3, but the view loaded at E2 still shows the head
+// unwritten, so its request arrives in the cycle after E3. A request for the
+// slot that drained_valid named two cycles before is therefore dropped. A
+// request for a line opened at E3 comes in the fourth cycle after E3 at the
+// earliest.
+assign close_stale = stale_valid & (stale_slot == close_slot);
+
 // ENTRIES
 genvar slot;
 genvar other;
@@ -148,8 +166,8 @@ generate
         assign merge          = slot_hit[slot] & ~word_used;
         assign fills          = &(map | word_select);
         assign keep_marks     = is_open & ~slot_closing[slot];
-        assign retire_request = close_valid & (close_slot == slot);
-        assign drain          = dq_valid & (dq_slot == slot);
+        assign retire_request = close_valid & ~close_stale & (close_slot == slot);
+        assign drain          = drained_valid & (drained_slot == slot);
 
         assign slot_open[slot]         = is_open;
         assign slot_free[slot]         = ~is_open & ~is_closed;
@@ -160,6 +178,9 @@ generate
         assign slot_map[8*slot +: 8]    = map;
 
         // Slot state
+        // A drained slot stays CLOSED until the edge at which the retire unit
+        // marks its tags written, so that a close request for the waiting head
+        // cannot reach a new line opened in it.
         always @(posedge clk) begin
             if (rst)
                 is_open <= 1'b0;
@@ -262,7 +283,7 @@ endgenerate
 // SLOT COUNTS
 wire [SLOT_BITS:0] free_count_next;
 
-assign free_count_next = free_count + {{SLOT_BITS{1'b0}}, dq_valid} - {{SLOT_BITS{1'b0}}, opened};
+assign free_count_next = free_count + {{SLOT_BITS{1'b0}}, drained_valid} - {{SLOT_BITS{1'b0}}, opened};
 
 always @(posedge clk) begin
     if (rst) begin
@@ -325,9 +346,25 @@ end
 // Taken only while dq_valid qualifies the queue word.
 always @(posedge clk) begin
     if (dq_valid) begin
+        drained_slot <= dq_slot;
         drained_map  <= slot_map[8*dq_slot +: 8];
         drained_tags <= slot_tags[72*dq_slot +: 72];
     end
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        freed_valid <= 1'b0;
+        stale_valid <= 1'b0;
+    end else begin
+        freed_valid <= drained_valid;
+        stale_valid <= freed_valid;
+    end
+end
+
+always @(posedge clk) begin
+    freed_slot <= drained_slot;
+    stale_slot <= freed_slot;
 end
 
 endmodule
