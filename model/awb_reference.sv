@@ -63,6 +63,7 @@ package awb_reference_pkg;
     bit [47:0] view_base [4];
     bit [3:0]  view_size [4];
     bit [15:0] view_cons [4];
+    bit [15:0] view_record [4];
 
     // OPERATIONS OF THE CURRENT ERA
     bit             era_pending;
@@ -120,6 +121,7 @@ package awb_reference_pkg;
         ring_size[ring] = 4'd7;
         ring_cons[ring] = 0;
         cons_bound[ring] = 0;
+        next_record[ring] = 0;
       end
     endfunction
 
@@ -182,13 +184,15 @@ package awb_reference_pkg;
     // RESETS AND ERAS
 
     // Work taken before a core or host reset may still leave on the host channel, so it is kept as optional
-    // until the first descriptor of the next era.
+    // until the first descriptor of the next era. RING_PROD restarts at 0, and a completion write held through
+    // the reset counts its records in the frozen view only.
     function void reset_asserted();
       if (!frozen) begin
         for (int ring = 0; ring < 4; ring++) begin
           view_base[ring] = ring_base[ring];
           view_size[ring] = ring_size[ring];
           view_cons[ring] = cons_bound[ring];
+          view_record[ring] = next_record[ring];
         end
         frozen = 1;
       end
@@ -411,7 +415,7 @@ package awb_reference_pkg;
         fail($sformatf("completion write to line %011h with no record", line));
         return;
       end
-      index = next_record[ring];
+      index = frozen ? view_record[ring] : next_record[ring];
       expected_line = (base + 48'(8 * (index & ((17'd1 << size) - 1)))) >> 6;
       if (expected_line[41:0] != line || index[2:0] != first[2:0]) begin
         fail($sformatf("ring %0d record %0d expected at line %011h offset %0d, written at line %011h offset %0d",
@@ -442,7 +446,8 @@ package awb_reference_pkg;
         index++;
         record_count++;
       end
-      next_record[ring] = index;
+      if (frozen) view_record[ring] = index;
+      else next_record[ring] = index;
       record_writes++;
     endfunction
 

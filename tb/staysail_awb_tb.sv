@@ -1773,6 +1773,7 @@ module staysail_awb_tb;
     if (!(host_wr_valid && host_wr_kind)) fail("the completion write held through the core reset was withdrawn");
     reg_check(STATUS_ADDRESS, 32'h2 | HELD_WRITE);
     accept_held_write("ring 0 cleared early");
+    reg_check(ring_register(0, PROD_OFFSET), {16'h0, model.next_record[0]});
     address = queue_base[0];
     record = host_memory.exists(address[47:3]) ? host_memory[address[47:3]] : 64'h0;
     consume_records(0);
