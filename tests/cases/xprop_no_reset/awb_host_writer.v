@@ -24,7 +24,8 @@ module awb_host_writer #(
   output [41:0]           host_wr_addr,
   output [511:0]          host_wr_data,
   output [63:0]           host_wr_strb,
-  output                  host_wr_kind
+  output                  host_wr_kind,
+  output                  held_write
 );
 
 localparam ENTRY_BITS = SLOT_BITS + 50;
@@ -275,6 +276,21 @@ always @(posedge clk) begin
   end
 end
 
+// HELD WRITE FLAG
+// Set while a write that was presented when rst_port rose still waits. Like
+// the write itself, it is cleared by hard_rst_port and not by rst.
+reg out_held;
+
+always @(posedge clk) begin
+  if (hard_rst_port) begin
+    out_held <= 1'b0;
+  end else if (out_valid & host_wr_ready) begin
+    out_held <= 1'b0;
+  end else if (rst_port & out_valid) begin
+    out_held <= 1'b1;
+  end
+end
+
 // DRAIN RETURN
 always @(posedge clk) begin
   drain_slot <= out_slot;
@@ -288,5 +304,6 @@ assign host_wr_addr = out_addr;
 assign host_wr_data = out_data;
 assign host_wr_strb = out_strb;
 assign host_wr_kind = out_kind;
+assign held_write = out_held;
 
 endmodule
