@@ -31,24 +31,6 @@ global_route -congestion_iterations $congestion_iterations \
 global_connect
 estimate_parasitics -global_routing
 timing_summary "Timing after repair on the global route, functional mode"
-
-# REPAIR ON THE NEW ROUTES
-# The routes made after repair are not those that it judged: in r09 setup
-# went from +12.3 ps on the first routes to -72.7 ps on the second. Cells
-# are then sized and swapped in threshold on the new routes, which keeps
-# every net's pins, and the routes are made again, for at most two rounds.
-for {set round 1} {$round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
-    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
-        -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-        -max_utilization $route_max_utilization
-    detailed_placement
-    check_placement
-    global_route -congestion_iterations $congestion_iterations \
-        -congestion_report_file $::env(FLOW_CONGESTION_REPORT).round$round -verbose
-    global_connect
-    estimate_parasitics -global_routing
-    timing_summary "Timing after sizing round $round on the global route, functional mode"
-}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_PATHS_REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(FLOW_PATHS_REPORT)
 report_clock_skew
