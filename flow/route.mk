@@ -81,23 +81,11 @@ $(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
 	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
-# TOUCH-UP
-# A second repair on the ECO's extracted layout that routes only the nets
-# it changes.
-TOUCH_ODB := $(BUILD)/route/$(TOP).touch.odb
-
-$(BUILD)/route/touch.sha1: $(ECO_ODB) FORCE
-	$(call route_stamp,$(ECO_ODB) flow/eco_touch.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED)
-
-$(TOUCH_ODB): $(BUILD)/route/touch.sha1 | $(LIB_STAMP)
-	FLOW_INPUT_ODB=$(ECO_ODB) FLOW_OUTPUT_ODB=$@ FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).touch.spef FLOW_DRC_REPORT=$(@D)/touch_drc.rpt \
-	  $(RUN_OPENROAD) -log $(@D)/touch.log flow/eco_touch.tcl
-
 # FILL, FINAL DATABASE AND EXTRACTION
-# The final database takes the touch-up's result; ECO=0 finishes the
-# routed database as it is.
+# The final database takes the ECO's result; ECO=0 finishes the routed
+# database as it is.
 ECO ?= 1
-FINISH_INPUT := $(if $(filter 1,$(ECO)),$(TOUCH_ODB),$(ROUTED_ODB))
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTED_ODB))
 
 $(FINAL_DIR)/finish.sha1: $(FINISH_INPUT) FORCE
 	$(call route_stamp,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SESSION),FINISH)
