@@ -69,10 +69,12 @@ size-cases:
 # The whole sign-off run on the final database and GDS, then our own
 # checks of what signoff does not measure. Each part runs even when an
 # earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 signoff: route views
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_SHIFT_CHAINS=$(SCAN_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory occ xprop size-check || status=1; \
