@@ -2,10 +2,11 @@ Staysail-AWB design review
 ==========================
 
 The plan was reviewed from the requirements and the plan alone. Each finding
-below was shown on a concrete case and the plan was then fixed. Findings 1 to
-14 come from the review of the first plan, and findings 15 to 19 from a second
-review of the revised plan. The fixes are part of the specification in
-doc/plan.rst and doc/interface.rst.
+of the first two reviews was shown on a concrete case and the plan was then
+fixed. Findings 1 to 14 come from the review of the first plan, findings 15 to
+19 from a second review of the revised plan, and findings 20 to 29 from a
+review of its clocking section (at the end). The fixes are part of the
+specification in doc/plan.rst and doc/interface.rst.
 
 The last column names the test or run that covers each case and its result.
 Bench results are those of the twelve runs on the RTL in CI; layout results
@@ -226,3 +227,98 @@ those of ``make model``.
        early run in CI. Passed in the early run on the placed database in
        every mode (r03, and in CI) and in the whole run on the routed
        database (r06, r07, r08).
+
+Clock plan review
+-----------------
+
+The clocking section of the plan was reviewed once more from the
+requirements and the plan alone, after the tree below the spine taps was
+redesigned. The plan under review had the taps drive trees built by script;
+the released flow keeps the tree builder below the taps and takes the gate
+clones, the scan feed repeater and the balance rule from that plan (r09,
+runs/r09_signoff.rst, says why). Findings 20 to 29 are listed with what
+covers each on r09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 24 25
+
+   * - no.
+     - finding
+     - severity
+     - response
+     - covered by
+   * - 20
+     - In shift mode ``scan_clk`` reaches the core and host trees through
+       different feeds and trees, and nothing balances them against each
+       other, so the offset becomes hold demand on every core-host path.
+     - major
+     - Shift-mode hold is repaired on the placed tree (flow/shift_hold.tcl)
+       and judged by sign-off in shift mode at SS and FF.
+     - Sign-off hold in shift mode at SS and FF: passes on r09 (+4.1 ps at FF). The shift-mode hold stage added 47 buffers on r09 and the ECO 9.
+   * - 21
+     - The plan gave no insertion budget for the host and core trees in
+       shift mode, where the host tree starts at the west ``scan_clk`` pin.
+     - major
+     - The repeater on the ``scan_clk`` feed to the host select; the clock
+       report measures insertion in every mode.
+     - Clock report in shift at SS on r09: host 352.5 ps (389.4 ps on r08), core 381.5 ps, fab 385.0 ps, all over 350 ps and listed in signoff/pending.
+   * - 22
+     - How the cloned gates' test enables are driven, and the clock gating
+       check on their enables, were not specified.
+     - major
+     - Every gate's ``SE`` is a load of the scan enable tree, so it follows
+       ``scan_en``. Sign-off times the gating checks in func and capture.
+     - The shift simulation of every chain on r09's final netlist passes; sign-off's slack check times the gates' enables in func and capture, where setup misses on r09 on other paths (signoff/pending).
+   * - 23
+     - The insertion budget rests on rates without a source, leaves the late
+       derate out and counts 290 um where the east end is 306 um from the
+       west pin.
+     - minor
+     - The stage breakdown on the routed database replaces the estimate.
+     - ``make clock-stages`` on r09: port 26.8 ps, controller 45.9 ps, feed and spine 170.7 ps, tree below the tap 148.0 ps in capture (runs/r09_signoff.rst). Insertion misses and is listed.
+   * - 24
+     - Port registers have no limit on their arrival spread, though
+       sign-off times port budgets from their mean arrival.
+     - major
+     - Port registers are leaves at one depth; sign-off judges every port
+       budget from the mean arrival.
+     - Sign-off's constrained check, which times the port budgets from the mean arrival at the port registers: passes in every mode on r09.
+   * - 25
+     - The sinks, corner and method of the skew figure were undefined
+       (controller flops, register file pins, balance corner).
+     - minor
+     - The clock report counts every register and register file below each
+       controller's select, not the controller's own flops, at the late
+       arrival of each pin, at SS, TT and FF. Balancing uses SS.
+     - The clock report on r09 at SS, TT and FF in every mode: skew passes everywhere (core 49.4 ps, host 44.8 ps, fab 10.0 ps at SS).
+   * - 26
+     - Electrical limits below the taps were not checked, and a clock gate
+       drives up to 20 registers like a buffer.
+     - major
+     - Sign-off's electrical and clock slew checks at every corner.
+     - Sign-off's clocks check passes its slew items at every corner on r09; its electrical check fails on the test_mode net only (signoff/pending).
+   * - 27
+     - The fab chain is aimed at the core tree's latest leaf in func mode,
+       while shift-mode hold between the trees depends on their arrivals
+       under ``scan_clk``.
+     - minor
+     - Fab insertion and shift-mode hold at FF are measured.
+     - Clock report on r09: fab 362.5 ps in func and 385.0 ps in shift and capture at SS, over 350 ps and listed; shift-mode hold at FF passes.
+   * - 28
+     - Double-width spines on M6 and M7 pass the register files' M7 straps
+       and M8 and M9 via stacks, with routing and DRC risk.
+     - minor
+     - The spine rule is three times the minimum width on M6 and M7.
+     - Sign-off's drc and routing checks on r09: pass, and detailed route ended with no violation.
+   * - 29
+     - At-speed patterns shift with ``scan_at_speed`` = 1 and ``scan_en`` =
+       1, which no constraint set times; chains stitched by location link
+       registers on different leaves; and the no-runt rule depends on the
+       tester.
+     - minor
+     - The select passes ``scan_clk`` on the same input in that state as in
+       shift mode, so the shift constraint set covers its clock paths.
+       Shift-mode hold covers every link between leaves. The tester rule is
+       in doc/integration.rst.
+     - Not covered by a run of its own: the at-speed shift state rests on the select argument, and the controller bench does not change ``scan_en`` while ``scan_clk`` is high. Listed as open.

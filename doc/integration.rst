@@ -2,11 +2,11 @@ Staysail-AWB integration notes
 ==============================
 
 Staysail-AWB is one flat ASAP7 block, ``staysail_awb``, of 312.768 x 78.03 um
-with about 57,400 cells and eight register-file macros. It sits between the
+with about 59,600 cells and eight register-file macros. It sits between the
 transport engine on its north edge and the host DMA arbiter on its south
 edge. This note gives what the chip needs to place, connect, clock, test and
-time it. Figures are from r08, the best routed run. The block is not signed
-off, and what is still open is listed at the end.
+time it. Figures are from r09, the release run, built at commit b5e5acc.
+The block is not signed off, and what is still open is listed at the end.
 
 Views
 -----
@@ -52,12 +52,12 @@ Signal pins are 0.096 um apart on every edge, horizontal pins on M4 and
 vertical pins on M5. Positions are from the west edge for north and south
 pins and from the south edge for west pins. The exact order is that of the
 LEF, where the north and south groups are interleaved to follow the logic
-behind them.
+behind them. The spans below are those of r09's LEF.
 
 =====  =====  ====  ===================================================  ==================
 edge   layer  pins  ports                                                span, um
 =====  =====  ====  ===================================================  ==================
-north  M5     149   ``desc_*``                                           49.740 to 63.948
+north  M5     149   ``desc_*``                                           48.876 to 63.084
 north  M5     130   ``resp_*``                                           152.364 to 166.668
 south  M5     623   ``host_wr_*``, ``host_rst_n``, with ``host_clk`` at  132.972 to 192.684
                     156.300 and ``host_wr_ready`` at 156.396
@@ -78,18 +78,19 @@ Clocks
 Every clock enters at its own pin and must come from the source below.
 ``core_clk``, ``host_clk`` and ``scan_clk`` drive a BUFx16f at their pins.
 Insertion runs from the pin to the registers, the controller included, in
-func mode.
+func mode. The ranges are from r09's clock report on its final database.
 
 ========  ================  ========  =================  =================  =================
 clock     source            period    insertion at SS    insertion at TT    insertion at FF
 ========  ================  ========  =================  =================  =================
-core_clk  NIC PLL           1.111 ns  317.4 to 377.9 ps  252.2 to 303.9 ps  218.7 to 266.6 ps
-host_clk  PCIe controller   1.0 ns    267.3 to 332.2 ps  206.3 to 265.6 ps  174.6 to 233.9 ps
-fab_clk   register fabric   2.5 ns    350.3 to 361.2 ps  268.4 to 276.1 ps  223.3 to 229.2 ps
-scan_clk  test controller   10 ns     323.5 to 389.4 ps  257.1 to 319.2 ps  222.9 to 285.5 ps
+core_clk  NIC PLL           1.111 ns  329.7 to 379.0 ps  262.3 to 301.7 ps  227.5 to 261.9 ps
+host_clk  PCIe controller   1.0 ns    250.1 to 294.9 ps  192.8 to 231.8 ps  163.2 to 199.5 ps
+fab_clk   register fabric   2.5 ns    352.5 to 362.5 ps  269.5 to 276.8 ps  223.8 to 229.6 ps
+scan_clk  test controller   10 ns     307.7 to 385.0 ps  243.6 to 303.4 ps  210.1 to 263.1 ps
 ========  ================  ========  =================  =================  =================
 
-The ``scan_clk`` row is for shift mode, where it clocks every register.
+The ``scan_clk`` row is for shift mode, where it clocks every register, and
+spans the core, host and fab trees together.
 ``host_clk`` and ``fab_clk`` are asynchronous to every other clock.
 ``scan_clk`` runs only in the scan modes.
 
@@ -99,17 +100,17 @@ Port budgets
 Each budget is the time spent outside the block, as input and output delay
 on the clock of its interface. It counts from the mean clock arrival at the
 block's registers of that domain, not from the clock pin. The view SDCs name
-a register whose arrival is nearest that mean, and at SS in r08 the arrival
+a register whose arrival is nearest that mean, and at SS in r09 the arrival
 there is the figure in the last column.
 
 ================================  ==========  =============  ===============================  ===========
 ports                             clock       outside delay  reference register               arrival, SS
 ================================  ==========  =============  ===============================  ===========
-``desc_*``, ``resp_*``            core_clk    445 ps         ``u_retire.ring_state[0]``       340.4 ps
-                                                             ``.slot_ring[257]``
-``host_wr_*``                     host_clk    450 ps         ``u_drain_queue.u_fifo``         293.7 ps
-                                                             ``.words[15][4]``
-``ahb_*``                         fab_clk     1.25 ns        ``u_ahb_regs.req_addr[5]``       356.5 ps
+``desc_*``, ``resp_*``            core_clk    445 ps         ``u_cpl_queue.u_fifo``           353.0 ps
+                                                             ``.words[13][59]``
+``host_wr_*``                     host_clk    450 ps         ``u_host_writer``                273.9 ps
+                                                             ``.line_data[451]``
+``ahb_*``                         fab_clk     1.25 ns        ``u_ahb_regs.req_addr[5]``       359.1 ps
 ================================  ==========  =============  ===============================  ===========
 
 The minimum delay is 0 on every budgeted port. Inputs are driven by a
@@ -189,26 +190,27 @@ delivers the shifted bits inverted at ``scan_out``.
 =====  ======  =====  ===========  =====================  ================
 chain  domain  flops  output       shift clock            at-speed capture
 =====  ======  =====  ===========  =====================  ================
-0      core    1004   true         ``scan_clk``, rising   ``core_clk``
-1      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-2      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-3      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-4      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-5      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-6      core    1004   true         ``scan_clk``, rising   ``core_clk``
-7      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-8      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-9      core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-10     core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-11     core    1005   inverted     ``scan_clk``, rising   ``core_clk``
-12     core    1005   inverted     ``scan_clk``, rising   ``core_clk``
+0      core    1006   true         ``scan_clk``, rising   ``core_clk``
+1      core    1006   true         ``scan_clk``, rising   ``core_clk``
+2      core    1006   true         ``scan_clk``, rising   ``core_clk``
+3      core    1007   inverted     ``scan_clk``, rising   ``core_clk``
+4      core    1006   true         ``scan_clk``, rising   ``core_clk``
+5      core    1006   true         ``scan_clk``, rising   ``core_clk``
+6      core    1007   inverted     ``scan_clk``, rising   ``core_clk``
+7      core    1006   true         ``scan_clk``, rising   ``core_clk``
+8      core    1006   true         ``scan_clk``, rising   ``core_clk``
+9      core    1007   inverted     ``scan_clk``, rising   ``core_clk``
+10     core    1006   true         ``scan_clk``, rising   ``core_clk``
+11     core    1006   true         ``scan_clk``, rising   ``core_clk``
+12     core    1007   inverted     ``scan_clk``, rising   ``core_clk``
 13     fab     88     true         ``scan_clk``, rising   ``scan_clk``
-14     host    936    true         ``scan_clk``, rising   ``host_clk``
+14     host    937    inverted     ``scan_clk``, rising   ``host_clk``
 15     host    937    inverted     ``scan_clk``, rising   ``host_clk``
 =====  ======  =====  ===========  =====================  ================
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and the longest
-takes 1,005 shift cycles. The controllers' flops and the reset synchronizers
+The lengths and output polarities are those of r09's stitching. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``, and the longest takes 1,007
+shift cycles. The controllers' flops and the reset synchronizers
 are on no chain. The clock gates' test enables follow ``scan_en``.
 
 Power
@@ -224,11 +226,12 @@ has M5 and M7 straps of its own over it.
 The static drop was analysed with each strap fed at both ends, 1 um inside
 the north and south edges, as the chip's grid is expected to reach them.
 The specification takes 2 mW for each register file at full rate, and
-``signoff`` adds those 2 mW to the 5.1 mW that Liberty gives each file in the
-workload, so each file counts about 7.3 mW. On that basis r08 drops 2.19% on
-VDD and 1.93% on VSS, of the 3% limit, with 75.0 mW for the block. The chip
-must count this drop within its own share of the limit, since drops of the
-levels add.
+``signoff`` adds those 2 mW to the power that Liberty gives each file in the
+workload. In r08 that was 5.1 mW a file, so each file counted about 7.3 mW.
+On that basis r09 dropped 2.23% on VDD and 1.96% on VSS, of the 3% limit,
+with 76.7 mW for the block (the sign-off run's ir reports). The chip must
+count the block's drop
+within its own share of the limit, since drops of the levels add.
 
 Register files
 --------------
@@ -257,14 +260,20 @@ abstracts.
 What is open
 ------------
 
-``signoff/pending`` lists what fails sign-off on r08:
+``signoff/pending`` lists what fails sign-off on r09:
 
-* Slew at FF: 34 pins over the 320 ps limit, worst 336.2 ps, all on one net
-  behind an ECO buffer.
-* Clock-pin slew at TT: 116.6 ps against 60 ps on 75 of 15,046 clock pins,
-  on the host writer's lane registers.
-* Clock insertion at SS: over 350 ps in the core tree (377.9 to 389.4 ps),
-  the fab tree (361.2 to 385.8 ps) and, in shift, the host tree (389.4 ps).
-  The SS column of the clock table shows these misses.
-* The locked cell limit is twice the planned size, so the project holds the
-  netlist to 1.5 times 48,000 cells with its own size check.
+* Slew: 12 pins over the 320 ps limit at SS (worst 372.2 ps), 10 at TT
+  (368.4 ps) and 10 at FF (371.8 ps), in every mode. All are on the
+  ``test_mode`` net, whose port buffer (BUFx12f) at the west pin drives the
+  host controller's test logic in the middle of the south edge, about
+  150 um away. The flow does not repair this net.
+* Setup at SS: -67.5 ps in func and capture, with 9 failing endpoints and a
+  TNS of -219.9 ps. The worst path runs from ``u_resp_ingress.r0_seq[2]``
+  through the retire unit's window check to ``u_matcher.drop_pulse``.
+* Hold at FF: -0.9 ps in func and -3.9 ps in capture, from ``resp_data[19]``
+  to ``u_resp_ingress.r0_result[19]``, on 1 and 4 endpoints.
+* Clock insertion at SS: over 350 ps in the core tree (379.0 ps in func,
+  381.5 ps in shift and 391.4 ps in capture), in the fab tree (362.5 ps in
+  func, 385.0 ps in shift and capture) and in the host tree in shift
+  (352.5 ps). The SS column of the clock table shows these misses. TT and
+  FF pass everywhere.
