@@ -277,3 +277,5 @@ What is open
   func, 385.0 ps in shift and capture) and in the host tree in shift
   (352.5 ps). The SS column of the clock table shows these misses. TT and
   FF pass everywhere.
+* Utilization: cells, taps and macros fill 55.3% of the core on r09,
+  over the 54% +/- 1% that the fixed outline was sized for.
