@@ -33,7 +33,8 @@ database, taps, fillers and macros aside.
 
 Records: ``r01_trial.rst``, ``r02_open_lines.rst``, ``r03_placed.rst``,
 ``r04_trees.rst``, ``r05_routed.rst``, ``r06_routed.rst``,
-``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst`` (with the
-clock tree attempts on r08's placement). Timing reports of r08 and r09 are
+``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst`` (the run of
+release 1.0, commit 360fa3f, with the clock tree attempts on r08's
+placement). Timing reports of r08 and r09 are
 in ``r08_reports.rst`` and ``r09_reports.rst``, the controller simulation
 in ``occ.rst``.
