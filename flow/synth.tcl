@@ -53,7 +53,11 @@ opt_clean -purge
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # REGISTER NAMES
+# splitnets creates the new wires in an order that changes from run to run
+# of one input, and ABC's mapping follows that order. Writing the design
+# sorted puts every module in name order in place.
 splitnets
+write_rtlil -sort /dev/null
 yosys rename -wire t:*DFF*
 
 # FLOPS
