@@ -100,7 +100,16 @@ set pending_master fakeregfile_128x64
 set pending_pattern {u_pending_table.*u_pending_lane*u_macro}
 set merge_master fakeregfile_64x64
 set merge_pattern {u_merge_buffer.*u_merge_lane*u_macro}
-set cam_pattern {u_line_cam.*}
+# The CAM region also holds the response ingress and the matcher, whose
+# window check reads the retire unit between R0 and R1, and the drain
+# queue, whose storage the CAM reads across the host-to-core bound.
+set cam_patterns {u_line_cam.* u_resp_ingress.* u_matcher.* u_drain_queue.*}
+proc cam_member {name} {
+    foreach pattern $::cam_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 # Centre of the matcher and CAM as a share of the core width. The retire
 # unit, the largest core unit, takes the wider east side.
 set matcher_centre 0.42

@@ -3,7 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # SYNTHESIZED AREA
-# The CAM's share is counted as it will be placed: without ABC's buffers,
+# The CAM region's share is counted as it will be placed: without ABC's buffers,
 # which go before placement, and with its flops as scan flops.
 set scan_area [expr {double([[$db findMaster $scan_master] getWidth]) * [[$db findMaster $scan_master] getHeight] / ($dbu * $dbu)}]
 set cell_area 0.0
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {![string match $cam_pattern [$inst getName]] || [string match BUF* [$master getName]]} continue
+    if {![cam_member [$inst getName]] || [string match BUF* [$master getName]]} continue
     if {[$master getName] in $scan_sources} {
         set area $scan_area
     }
@@ -113,7 +113,7 @@ foreach inst [concat $pending_lanes $merge_lanes] {
 }
 
 # CAM region, between the inner lanes and above the host writer's band,
-# sized for the CAM at the fence density once scan and repair have grown it.
+# sized for its cells at the fence density once scan and repair have grown it.
 set lane_width [expr {double([[[lindex $pending_lanes 0] getMaster] getWidth]) / $dbu}]
 set pending_height [expr {double([[[lindex $pending_lanes 0] getMaster] getHeight]) / $dbu}]
 set cam_bottom [expr {$core_margin + $host_writer_band}]
@@ -175,7 +175,7 @@ odb::dbBox_create $region [expr {round($cam_left * $dbu)}] [expr {round($cam_bot
 set group [odb::dbGroup_create $region cam_group]
 set members 0
 foreach inst [$block getInsts] {
-    if {[string match $cam_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[cam_member [$inst getName]] && ![[$inst getMaster] isBlock]} {
         $group addInst $inst
         incr members
     }

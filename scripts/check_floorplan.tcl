@@ -149,7 +149,7 @@ foreach inst $macros {
 }
 
 # CAM REGION
-# The CAM's cells stand in its region, give or take what legalization and
+# The region's cells stand in it, give or take what legalization and
 # repair moved them.
 set region [$block findRegion cam_region]
 if {$region eq "NULL"} {
@@ -160,7 +160,7 @@ if {$region eq "NULL"} {
     set inside 0
     set members 0
     foreach inst [$block getInsts] {
-        if {![string match $cam_pattern [$inst getName]]} continue
+        if {![cam_member [$inst getName]]} continue
         incr members
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -171,9 +171,9 @@ if {$region eq "NULL"} {
         }
     }
     if {!$members || $inside < 0.99 * $members} {
-        lappend failures "only $inside of $members CAM cells lie in the CAM region"
+        lappend failures "only $inside of $members cells of the CAM region lie in it"
     }
-    lappend notes [format "CAM region %.1f x %.1f um holds %d of %d CAM cells" \
+    lappend notes [format "CAM region %.1f x %.1f um holds %d of its %d cells" \
         [microns [$region_box getDX]] [microns [$region_box getDY]] $inside $members]
 }
 
