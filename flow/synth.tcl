@@ -43,7 +43,14 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
 }
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# Indexed reads of the slot arrays (slot_tags[72*dq_slot +: 72]) become a
+# decoded select with an AND-OR, not a tree of 2:1 muxes. The kit has no
+# mux cell, and ABC rebuilds the tree as a decoded select only when the
+# same index is also decoded elsewhere in the unit, so the CAM's drain
+# read cost 1,500 cells more once its drain decode moved to a register.
+synth -top $top -flatten -noabc -run begin:fine
+bmuxmap -pmux
+synth -top $top -flatten -noabc -run fine:
 opt_clean -purge
 
 # CLOCK GATES
