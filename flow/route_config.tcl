@@ -63,6 +63,7 @@ set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t
 # in the block needed a buffer.
 set hold_margin 5
 set route_setup_margin 10
+set route_repair_rounds 2
 # The ECO's fresh route gave back up to 7.4 ps of setup and 3 ps of hold
 # against its estimate (r07), so it repairs to these margins.
 set eco_setup_margin 10
