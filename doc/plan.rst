@@ -501,10 +501,11 @@ number of sites.
   +--------+----------------+---------+---------------+---------+-----------+
   | AHB    | desc ingress   | PT0 PT1 | resp ingress  | PT2 PT3 | retire    |
   | regs   | tag alloc      |         | matcher, CAM  |         | per-tag   |
-  | resets |                |         | (one region)  |         | state     |
-  | core   |  line, completion and drain queues at the domain boundary      |
-  | clock  |          ML0 ML1 | host writer lane registers | ML2 ML3        |
-  | entry  |  host writer output stage along the south edge                 |
+  | resets |                |         | drain queue   |         | state     |
+  | core   |                |         | (one region)  |         |           |
+  | clock  |  line and completion queues at the domain boundary             |
+  | entry  |          ML0 ML1 | host writer lane registers | ML2 ML3        |
+  |        |  host writer output stage along the south edge                 |
   +--------+----------------------------------------------------------------+
   west: core_clk fab_clk ahb_* scan_*   south: host_wr_* spread, host_clk
                                         and host_wr_ready at mid-edge
@@ -540,8 +541,14 @@ Macros
 * Macros are flush with the core edge and keep a halo. Short rows beside a
   macro get no tap.
 
-The CAM and the matcher sit in one compact placement region under the
-``resp_*`` pins, between PT1 and PT2, so the R3 loop has short wires.
+The CAM, the response ingress, the matcher and the drain queue sit in one
+placement region under the ``resp_*`` pins, between PT1 and PT2, sized for
+their cells at 65% density after growth. The R3 loop and the window check
+between R0 and R1 then have short wires. The drain queue's storage and read
+mux lie beside the CAM that reads them, so only its write data and Gray
+pointers come from the host writer below. In r09 the region held the CAM
+alone, the response ingress and the matcher were placed on either side of
+it, and the worst core path crossed it twice.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -63,7 +63,6 @@ set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t
 # in the block needed a buffer.
 set hold_margin 5
 set route_setup_margin 10
-set route_repair_rounds 2
 # The ECO's fresh route gave back up to 7.4 ps of setup and 3 ps of hold
 # against its estimate (r07), so it repairs to these margins.
 set eco_setup_margin 10
@@ -77,6 +76,7 @@ set route_max_utilization 70
 # register files on M6, so the reductions are light.
 set route_adjustment {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set congestion_iterations 50
+set route_repair_rounds 2
 
 # DETAILED ROUTE
 # In r04 the violations fell from 29,687 to 59 in five iterations and then
