@@ -37,6 +37,7 @@ include flow/flow.mk
 include flow/route.mk
 include tests/sim.mk
 include model/model.mk
+include scripts/analysis.mk
 
 # CI runs the shift simulation on the stitched database, before repair.
 scan-ci:
