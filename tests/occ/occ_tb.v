@@ -62,6 +62,39 @@ module occ_tb;
   real last_func_rise;
   real last_scan_rise;
 
+  // SOURCE TO OUTPUT LATENCY
+  // A pulse must start inside the latency window after its source edge.
+  // The RTL window is zero. A netlist run sets a floor, so that it fails
+  // when its delays were not applied.
+  integer latency_floor_ps;
+  integer latency_limit_ps;
+  real latency_floor;
+  real latency_limit;
+  real latency_min [0:1];
+  real latency_max [0:1];
+  integer latency_count [0:1];
+
+  reg latency_ok;
+  task check_latency;
+    input integer source;
+    input real latency;
+    begin
+      if (latency_floor > 0.0) begin
+        latency_ok = latency >= latency_floor;
+      end else begin
+        latency_ok = latency >= -TIME_TOLERANCE;
+      end
+      latency_ok = latency_ok && latency <= latency_limit + TIME_TOLERANCE;
+      latency_count[source] = latency_count[source] + 1;
+      if (latency < latency_min[source]) begin
+        latency_min[source] = latency;
+      end
+      if (latency > latency_max[source]) begin
+        latency_max[source] = latency;
+      end
+    end
+  endtask
+
   always @(posedge func_clk) begin
     last_func_rise = $realtime;
     if (window == WINDOW_FUNC) begin
@@ -218,14 +251,14 @@ module occ_tb;
     // a picosecond later.
     #0.001;
     if (rise_window == WINDOW_FUNC || rise_window == WINDOW_PAIR) begin
-      if (last_func_rise > rise_time + TIME_TOLERANCE ||
-          last_func_rise < rise_time - TIME_TOLERANCE) begin
+      check_latency(0, rise_time - last_func_rise);
+      if (!latency_ok) begin
         fail("pulse does not start at a functional clock edge");
       end
     end
     if (rise_window == WINDOW_SCAN) begin
-      if (last_scan_rise > rise_time + TIME_TOLERANCE ||
-          last_scan_rise < rise_time - TIME_TOLERANCE) begin
+      check_latency(1, rise_time - last_scan_rise);
+      if (!latency_ok) begin
         fail("pulse does not start at a scan clock edge");
       end
     end
@@ -292,9 +325,18 @@ module occ_tb;
       func_period_ps = 1111;
     end
     func_period = func_period_ps / 1000.0;
+    if (!$value$plusargs("latency_floor_ps=%d", latency_floor_ps)) begin
+      latency_floor_ps = 0;
+    end
+    if (!$value$plusargs("latency_limit_ps=%d", latency_limit_ps)) begin
+      latency_limit_ps = 0;
+    end
+    latency_floor = latency_floor_ps / 1000.0;
+    latency_limit = latency_limit_ps / 1000.0;
     func_high = (func_period_ps / 2) / 1000.0;
     func_low = func_period - func_high;
     $display("functional period %0.3f ns, scan period %0.3f ns", func_period, SCAN_PERIOD);
+    $display("latency window %0.3f to %0.3f ns", latency_floor, latency_limit);
 
     scan_clk = 1'b0;
     test_mode = 1'b0;
@@ -316,6 +358,12 @@ module occ_tb;
     switch_count[SWITCH_LEAVE] = 0;
     switch_pending = SWITCH_NONE;
     switch_rise_seen = 1'b0;
+    latency_min[0] = 1.0e9;
+    latency_min[1] = 1.0e9;
+    latency_max[0] = -1.0e9;
+    latency_max[1] = -1.0e9;
+    latency_count[0] = 0;
+    latency_count[1] = 0;
     trigger_count = 0;
     pulses_per_trigger = "";
     window = WINDOW_NONE;
@@ -424,6 +472,10 @@ module occ_tb;
     $display("leaving shift, %0d switches: shortest high %0.3f ns (%0.1f%% of the functional period), shortest low %0.3f ns",
              switch_count[SWITCH_LEAVE], switch_high[SWITCH_LEAVE],
              100.0 * switch_high[SWITCH_LEAVE] / func_period, switch_low[SWITCH_LEAVE]);
+    $display("latency from the functional clock: %0.3f to %0.3f ns over %0d pulses",
+             latency_min[0], latency_max[0], latency_count[0]);
+    $display("latency from the scan clock: %0.3f to %0.3f ns over %0d pulses",
+             latency_min[1], latency_max[1], latency_count[1]);
     $display("%0d pulses measured, %0d errors", pulse_index, errors);
     if (errors == 0) begin
       $display("RESULT PASS");
