@@ -36,6 +36,7 @@ occ-cases:
 include flow/flow.mk
 include flow/route.mk
 include tests/sim.mk
+include tests/occ/occ.mk
 include model/model.mk
 
 # CI runs the shift simulation on the stitched database, before repair.
