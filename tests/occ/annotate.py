@@ -150,7 +150,7 @@ PATH = re.compile(
 
 
 # Icarus reads no COND entry of an SDF file, and an IOPATH without one sets
-# every state-dependent path of a cell to one value (at SS on r09 the
+# every state-dependent path of a cell to one value (at SS on r09 the core
 # select's fall from A1 would take 41.4 ps, against 30.6 ps in functional
 # mode). Each instance therefore gets its own copy of the kit model with
 # the SDF delays written into its specify paths.
