@@ -410,6 +410,58 @@ the edge that accepts the write, or by ``hard_rst_port``. ``rst`` leaves it
 alone, so it lasts through a reset from ``core_rst_n`` exactly as the held
 write does.
 
+A completion record line carries the eight records of its 64-byte line,
+record ``o`` on data bits ``64o+63:64o`` and strobes ``8o+7:8o``. Each
+record has its own register group ``cpl_record[o]``, loaded from the queue
+word at the edge that pops it (``take_run``), the same edge that loads
+``hold_run``, which keeps only the record line address. With ``index``
+= ``o`` minus the first record offset, modulo 8, the group holds:
+
+==================  =====  ===============================================
+register            width  loaded with
+==================  =====  ===============================================
+record_sequence     16     first sequence + ``index``
+record_error        1      error bit ``index`` of the entry
+record_ring         2      ring
+record_phase        1      phase
+record_present      1      ``index`` <= count minus one (strobes)
+==================  =====  ===============================================
+
+Record ``o`` is ``{phase, 44 zero bits, error, ring, sequence}``. The
+groups of equal contents (ring and phase) are kept apart in synthesis, so
+each group drives only its own 64 data bits and 8 strobe bits of the
+output stage. The select of each lane group's output mux also comes from a
+flop of its own, ``lane_group[g].line_waits``.
+
+The write stream at the ports is the same, cycle by cycle, as in release
+1.0, where the records were formed from ``hold_run`` after its register:
+
+* Every record group and ``hold_run`` are loaded at the same edges from
+  the same word, and each group holds a function of that word alone, so
+  after the first load each group equals the record that the word in
+  ``hold_run`` gives.
+* Record data enter the output stage only when a run is sent
+  (``run_sent``). That needs ``hold_valid``, because ``run_turn`` is only
+  set while ``hold_valid`` is high and both are cleared together. Only
+  ``take_run`` sets ``hold_valid``, so every record that is sent was
+  loaded with the run that it belongs to.
+* ``line_waits`` is reset with ``upper_full`` and ``run_turn`` and is
+  loaded with the next state of ``upper_full & ~run_turn``. When
+  ``out_load`` is high, ``line_sent`` is ``pick_line`` and ``run_sent`` is
+  its inverse, so that next state is ``(capture_upper | (upper_full &
+  ~pick_line)) & ~(pick_line & hold_valid)``, since ``pick_line`` already
+  implies ``~run_turn``. When it is low, no write is loaded, and the next
+  state is ``(capture_upper | upper_full) & ~run_turn``. Each lane group's
+  select ``line_waits & ~dq_full`` therefore equals ``pick_line`` in every
+  cycle after reset.
+
+The record arithmetic lies between the completion queue's read and the
+record registers. That path starts at the queue's read select on
+``host_clk`` and has the whole period, and the queue words keep their
+800 ps bound from ``core_clk``. In the RTL, ``host_wr_ready`` reaches the
+eight ``line_waits`` flops through ``out_load`` and one mux, as it reaches
+the stage's enables through ``out_load``.
+
 awb_ahb_regs (fab and core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -126,18 +126,20 @@ generate
 endgenerate
 
 // COMPLETION HOLD
-// The run is held as it left the queue. Records are formed from the held
-// fields on the way into the output stage, to keep logic off the queue read.
+// Each record's fields are formed from the queue word at the edge that takes
+// the run, into a register group of its own. After these registers only the
+// output mux remains, and each group drives only its own 64 lanes, so that it
+// can be placed by its pins.
 reg         hold_valid;
-reg  [74:0] hold_run;
+reg  [41:0] hold_run;      // record line of the held run
 wire        take_run;
-wire [1:0]  run_ring;
-wire [41:0] run_line;
-wire [2:0]  run_first;
-wire [2:0]  run_last;      // count minus one
-wire        run_phase;
-wire [7:0]  run_errors;    // record i of the run on bit i
-wire [15:0] run_sequence;
+wire [1:0]  queue_ring;
+wire [41:0] queue_line;
+wire [2:0]  queue_first;
+wire [2:0]  queue_last;    // count minus one
+wire        queue_phase;
+wire [7:0]  queue_errors;  // record i of the run on bit i
+wire [15:0] queue_sequence;
 wire [511:0] cpl_data;
 wire [63:0] cpl_strb;
 
@@ -146,33 +148,48 @@ assign cq_pop = take_run;
 
 always @(posedge clk) begin
   if (take_run) begin
-    hold_run <= cq_data;
+    hold_run <= queue_line;
   end
 end
 
-assign run_ring = hold_run[74:73];
-assign run_line = hold_run[72:31];
-assign run_first = hold_run[30:28];
-assign run_last = hold_run[27:25];
-assign run_phase = hold_run[24];
-assign run_errors = hold_run[23:16];
-assign run_sequence = hold_run[15:0];
+assign queue_ring = cq_data[74:73];
+assign queue_line = cq_data[72:31];
+assign queue_first = cq_data[30:28];
+assign queue_last = cq_data[27:25];
+assign queue_phase = cq_data[24];
+assign queue_errors = cq_data[23:16];
+assign queue_sequence = cq_data[15:0];
 
 genvar offset;
 generate
   for (offset = 0; offset < 8; offset = offset + 1) begin : cpl_record
     localparam [2:0] OFFSET = offset;
     wire [2:0]  index;       // position in the run
-    wire [15:0] record_sequence;
-    wire        present;
+    reg  [15:0] record_sequence;
+    reg         record_error;
+    reg  [1:0]  record_ring;
+    reg         record_phase;
+    reg         record_present;
 
-    assign index = OFFSET - run_first;
-    assign record_sequence = run_sequence + {13'd0, index};
-    // A run ends inside its record line, so an offset below the first wraps
-    // to an index above the last.
-    assign present = index <= run_last;
-    assign cpl_data[64*offset+63:64*offset] = {run_phase, 44'd0, run_errors[index], run_ring, record_sequence};
-    assign cpl_strb[8*offset+7:8*offset] = {8{present}};
+    assign index = OFFSET - queue_first;
+
+    // Ring and phase are equal in every group, and keep stops synthesis
+    // from merging the groups back into one register.
+    (* keep *)
+    always @(posedge clk) begin
+      if (take_run) begin
+        record_sequence <= queue_sequence + {13'd0, index};
+        record_error <= queue_errors[index];
+        record_ring <= queue_ring;
+        record_phase <= queue_phase;
+        // A run ends inside its record line, so an offset below the first
+        // wraps to an index above the last.
+        record_present <= index <= queue_last;
+      end
+    end
+
+    assign cpl_data[64*offset+63:64*offset] = {record_phase, 44'd0, record_error, record_ring, record_sequence};
+    assign cpl_strb[8*offset+7:8*offset] = {8{record_present}};
   end
 endgenerate
 
@@ -194,6 +211,11 @@ wire                 out_advance;
 wire                 out_load;
 wire                 line_sent;
 wire                 run_sent;
+wire                 wait_after_load;
+wire                 wait_after_hold;
+wire [7:0]           group_pick;    // pick_line for each 64-bit lane group
+wire [511:0]         load_data;
+wire [63:0]          load_strb;
 
 // Lines go first unless the held run has already let one pass. In steady
 // traffic the run then takes the cycle after that line, while the upper lane
@@ -209,11 +231,40 @@ assign out_load = out_have & out_advance;
 assign line_sent = out_load & pick_line;
 assign run_sent = out_load & ~pick_line;
 
+// Lane group copies of the line choice
+// Each group holds its own copy of upper_full & ~run_turn, loaded with the
+// next state of both, so its mux select comes from a flop by its own lanes.
+// The two next states are formed ahead and out_load picks one at the end,
+// which keeps host_wr_ready as near to these flops as to the enables.
+assign wait_after_load = (capture_upper | (upper_full & ~pick_line)) & ~(pick_line & hold_valid);
+assign wait_after_hold = (capture_upper | upper_full) & ~run_turn;
+
+genvar group;
+generate
+  for (group = 0; group < 8; group = group + 1) begin : lane_group
+    reg line_waits;   // upper_full & ~run_turn
+
+    // Every copy has the same input, and keep stops synthesis from merging them.
+    (* keep *)
+    always @(posedge clk) begin
+      if (rst) begin
+        line_waits <= 1'b0;
+      end else begin
+        line_waits <= out_load ? wait_after_load : wait_after_hold;
+      end
+    end
+
+    assign group_pick[group] = line_waits & ~dq_full;
+    assign load_data[64*group+63:64*group] = group_pick[group] ? line_data[64*group+63:64*group] : cpl_data[64*group+63:64*group];
+    assign load_strb[8*group+7:8*group] = group_pick[group] ? line_strb[8*group+7:8*group] : cpl_strb[8*group+7:8*group];
+  end
+endgenerate
+
 always @(posedge clk) begin
   if (out_load) begin
-    out_addr <= pick_line ? send_entry[49:8] : run_line;
-    out_data <= pick_line ? line_data : cpl_data;
-    out_strb <= pick_line ? line_strb : cpl_strb;
+    out_addr <= pick_line ? send_entry[49:8] : hold_run;
+    out_data <= load_data;
+    out_strb <= load_strb;
     out_slot <= send_entry[ENTRY_BITS-1:50];
   end
 end
