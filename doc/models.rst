@@ -315,15 +315,16 @@ a slot-known bit per tag, set by ``merge_valid`` and cleared by
 than ``RETIRE_WAIT`` cycles, followed by in-order responses to the same line.
 The line must leave as one write.
 
-The RTL does not follow the P2 rule in full. The retire unit waits three
-cycles after the head's answered bit (``head_age``), but the slot reaches
-its per-tag state four edges after that bit is set. With ``RETIRE_WAIT`` of
-3 or less, and the ring's round-robin turn falling on that cycle, the first
-request for a head answered while it waited can carry the tag's old slot. A
-simulation of ``awb_retire`` alone, outside the bench, showed a request
-naming old slot 7 where the tag's slot was 3. As in P2, the cost is an extra
-line write. No bench case reaches it yet, so the unit is unchanged: the case
-comes first, and then a ``head_age`` that waits four cycles.
+The RTL at release 1.0 did not follow the P2 rule in full. The retire unit
+waited three cycles after the head's answered bit (``head_age``), but the
+slot reaches its per-tag state four edges after that bit is set. With
+``RETIRE_WAIT`` of 3 or less, and the ring's round-robin turn falling on
+that cycle, the first request for a head answered while it waited could
+carry the tag's old slot. A simulation of ``awb_retire`` alone, outside the
+bench, showed a request naming old slot 7 where the tag's slot was 3. As in
+P2, the cost is an extra line write. ``head_age`` now waits four cycles, so
+the first request names the slot that the head's own response was merged
+into (doc/units.rst, awb_retire).
 
 **P3. The host can read a line before its last merge write.** In 8 cycles
 two responses fill line 0 back to back. The second one's lookup closes the

@@ -220,8 +220,8 @@ later show the head written and make no request for the drained line.
 
 The drop never loses a request for the new line. Every result in that line
 was marked answered at E1 or later, two cycles before its lookup, and the
-retire unit asks only after the head has waited three cycles in its view.
-A request for the line therefore reaches the CAM in the fourth cycle after
+retire unit asks only after the head has waited four cycles in its view.
+A request for the line therefore reaches the CAM in the fifth cycle after
 E3 at the earliest, whatever ``RETIRE_WAIT`` is, including 0.
 
 ===================  ===  =====  ==========================================
@@ -264,9 +264,11 @@ producer index and timers. It owns the test and set of R1.
   The run is released when it has the largest length allowed, or when the
   tag after it is not answered-and-unwritten, or when it has been held
   ``RUN_HOLD`` cycles. One run per cycle is pushed, rings taken in turn.
-* When a ring's head tag is answered and not written and the head has not
-  moved for ``RETIRE_WAIT`` cycles, the unit asks the CAM to close the
-  tag's slot, and asks again every ``RETIRE_WAIT`` cycles while it waits.
+* When a ring's head tag is answered and not written, and the head view
+  has shown it so for at least four cycles and for ``RETIRE_WAIT`` cycles,
+  the unit asks the CAM to close the tag's slot, and asks again every
+  ``RETIRE_WAIT`` cycles while it waits. The four cycles make sure that the
+  slot is known (below).
   The request is registered from the registered head view, so the last
   request for a drained slot can arrive after the slot has reopened. The
   CAM drops that request (awb_line_cam above).
@@ -303,6 +305,37 @@ Completion queue entry, ``cq_data[74:0]`` from the top bit down: ring (2),
 record line address bits 47:6 (42), first record offset (3), count minus one
 (3), phase (1), error bit of each record (8, record ``i`` of the run on bit
 ``i``) and first sequence (16).
+
+The close request must name the slot that the head tag's own response was
+merged into. The per-tag slot is not cleared at allocation, so until the
+merge it still holds the slot of the tag's earlier user. The edges are
+these, with A the edge at which R1 sets the tag's answered bit:
+
+* No stage after R0 holds, so ``merge_valid`` is high in the cycle after
+  A+3 and the slot is stored at A+4. A live error response is marked
+  written at A+2 and stores no slot.
+* The head view loaded at an edge reads the tag state as it stood after
+  the edge before, so the first view that shows the head answered is
+  loaded at V >= A+1.
+* ``head_age`` is cleared by a push and by every cycle in which the view
+  does not show the head waiting. It counts each other edge and stops at
+  4. A request needs ``head_age`` = 4, so ``close_ready`` is
+  first high in the cycle after V+4, and the registered request takes
+  ``view_slot`` from the view loaded at V+4. That view read the slot as it
+  stood after V+3 >= A+4, which is the merged slot.
+* An error head is shown written in the view loaded at A+3, before
+  ``head_age`` reaches 4, so it never asks.
+
+A view cannot show the head answered and unwritten from the tag's earlier
+user, because that user retired only once written, and ``alloc_valid``
+clears both bits before the tag enters the window. ``wait_count`` starts
+with ``head_age``, so ``RETIRE_WAIT`` of 4 or more sets the time of the
+first request alone, and a smaller one gives the request in the cycle after
+V+4. A count of three would let the request take the view loaded at V+3,
+which read the slot after A+3, one edge before the merge. The pipeline
+model waits instead until the tag's slot is known from R4 (doc/models.rst,
+P2). The RTL needs no slot-known bit, since the slot always lands four
+edges after the answered bit.
 
 One mutant of this unit survives every bench run, and no input can make it
 change an output. It inverts ``answered_even[3]`` of ring 0 where

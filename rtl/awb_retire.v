@@ -159,7 +159,7 @@ module awb_retire #(
             reg  [SLOT_BITS-1:0] view_slot;
             reg  [7:0]  hold_count;
             reg  [7:0]  wait_count;
-            reg  [1:0]  head_age;
+            reg  [2:0]  head_age;
             reg         run_valid;
             reg  [2:0]  run_last;
             reg  [7:0]  run_error;
@@ -393,18 +393,19 @@ module awb_retire #(
             end
 
             // Close request timers
-            // The slot is stored three cycles after the answered bit is set,
-            // and an error answer is marked written two cycles after it. The
-            // head tag must have waited three cycles in the view before its
-            // slot is used, so that both have settled.
+            // The slot is stored four edges after the answered bit is set,
+            // and an error answer is marked written two edges after it. The
+            // view shows the bit one edge after it is set, so the head tag
+            // must have waited four cycles in the view before its slot is
+            // used, or the request can name the tag's old slot.
             wire head_waiting = view_fresh & view_open & waiting[0];
             wire close_now = (close_turn == ring) & close_ready[ring];
 
             always @(posedge clk) begin
                 if (rst | push_ring[ring] | ~head_waiting) begin
-                    head_age <= 2'd0;
-                end else if (head_age != 2'd3) begin
-                    head_age <= head_age + 2'd1;
+                    head_age <= 3'd0;
+                end else if (head_age != 3'd4) begin
+                    head_age <= head_age + 3'd1;
                 end
             end
 
@@ -420,7 +421,7 @@ module awb_retire #(
             end
 
             assign head_slot[SLOT_BITS*ring+SLOT_BITS-1:SLOT_BITS*ring] = view_slot;
-            assign close_ready[ring] = head_waiting & (head_age == 2'd3) & (wait_count >= retire_wait);
+            assign close_ready[ring] = head_waiting & (head_age == 3'd4) & (wait_count >= retire_wait);
         end
     endgenerate
 
