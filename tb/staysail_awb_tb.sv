@@ -557,6 +557,7 @@ module staysail_awb_tb;
   int         host_write_allowance = 0;   // when above 0, the host stalls after this many more writes
   int         held_writes = 0;            // writes accepted while held through a core reset
   int         line_writes [bit [41:0]];   // result line writes per line address
+  bit [7:0]   line_words [bit [41:0]];    // words carried by the latest write of each line
   bit [41:0]  written_lines [$];          // result line addresses in the order written
 
   function automatic bit payload_changed();
@@ -585,6 +586,7 @@ module staysail_awb_tb;
     bit fire;
     bit hard_window;
     bit core_window;
+    bit [7:0] words;
     fire = host_checks_on && host_wr_valid && host_wr_ready;
     hard_window = host_hard_edges >= 1 && (!host_rst_n || host_hard_edges <= 3);
     core_window = host_reset_edges >= 2 && (!core_side_reset_n || host_reset_edges <= 3);
@@ -612,6 +614,8 @@ module staysail_awb_tb;
       apply_write();
       if (!host_wr_kind) begin
         line_writes[host_wr_addr] = line_writes.exists(host_wr_addr) ? line_writes[host_wr_addr] + 1 : 1;
+        for (int word = 0; word < 8; word++) words[word] = host_wr_strb[8 * word +: 8] != 8'h00;
+        line_words[host_wr_addr] = words;
         written_lines.push_back(host_wr_addr);
         if (written_lines.size() > 256) void'(written_lines.pop_front());
       end
@@ -2969,6 +2973,123 @@ module staysail_awb_tb;
     drain(3000);
   endtask
 
+  // RETIRE REQUEST FOR A LATE HEAD
+
+  // Each pass answers a ring 0 head that has waited longer than RETIRE_WAIT 3, with two more results of its
+  // line on the next two edges. Two-word lines of rings 1 to 3, whose heads are held unanswered, are open in
+  // the lowest slots at that time, and only FLUSH may close them. Every head tag last held a result in slot
+  // 0, so a retire request that uses the tag's slot before the new one is stored closes the first of those
+  // lines. Requests go to the rings in turn, so each pass moves the head response by one core cycle.
+  localparam int WAIT_LINES = 4;
+  localparam int WAIT_PASSES = 8;
+  localparam int WAIT_GROUPS = 3;
+
+  // What is wrong with a line that must leave in exactly one write, or an empty string.
+  function automatic string line_fault(bit [41:0] line, bit [7:0] words, bit [1:0] ring, bit [15:0] first);
+    awb_operation operation;
+    bit [44:0] key;
+    if (writes_of(line) != 1) return $sformatf("went out in %0d writes", writes_of(line));
+    if (line_words[line] != words) return $sformatf("went out with words %08b, not %08b", line_words[line], words);
+    for (int word = 0; word < 8; word++) begin
+      if (!words[word]) continue;
+      operation = model.find(ring, first + 16'(word));
+      key = {line, 3'(word)};
+      if (operation == null || !host_memory.exists(key) || host_memory[key] != operation.result) begin
+        return $sformatf("does not hold the result of ring %0d sequence %0d in word %0d", ring, first + 16'(word), word);
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic head_wait_case();
+    bit [15:0] blocker [4];
+    bit [15:0] first_used;
+    bit [15:0] seq;
+    bit [15:0] head;
+    bit [47:0] address;
+    bit [41:0] head_line;
+    bit [1:0]  ring [WAIT_LINES];
+    bit [15:0] first [WAIT_LINES];
+    bit [41:0] line [WAIT_LINES];
+    longint    target;
+    string     fault;
+
+    // Full ring 0 lines, each opened while every slot is FREE, so each goes to slot 0.
+    set_intervals(8'd255, 8'd255, 8'd64);
+    for (int group = 0; group < WAIT_GROUPS; group++) begin
+      address = fresh_line(0);
+      for (int word = 0; word < 8; word++) begin
+        seq = issue(2'd0, address + 48'(8 * word));
+        if (group == 0 && word == 0) first_used = seq;
+      end
+      wait_all_tagged();
+      for (int word = 0; word < 8; word++) respond(2'd0, seq - 16'(7 - word), 1'b0);
+      wait_record(2'd0, seq, 400);
+      fault = line_fault(address[47:6], 8'hff, 2'd0, seq - 16'd7);
+      if (fault != "") fail($sformatf("head wait setup %0d: full line %011h %s", group, address[47:6], fault));
+      run_core(40);
+    end
+
+    // ring 0 back to the same tags, on error answers, which use no slot
+    for (bit [15:0] next = seq + 16'd1; next != first_used + 16'd128; next++) void'(issue(2'd0, fresh_line(0)));
+    wait_all_tagged();
+    for (bit [15:0] next = seq + 16'd1; next != first_used + 16'd128; next++) respond(2'd0, next, 1'b1);
+    wait_record(2'd0, first_used + 16'd127, 1000);
+    run_core(40);
+
+    set_intervals(8'd255, 8'd3, 8'd64);
+    for (int other = 1; other < 4; other++) blocker[other] = issue(2'(other), fresh_line(other));
+    for (int pass = 0; pass < WAIT_PASSES; pass++) begin
+      address = fresh_line(0);
+      head_line = address[47:6];
+      head = issue(2'd0, address);
+      if (head != first_used + 16'(128 + 3 * pass)) fail($sformatf("head wait pass %0d: ring 0 head is sequence %0d", pass, head));
+      void'(issue(2'd0, address + 48'd8));
+      void'(issue(2'd0, address + 48'd16));
+      for (int index = 0; index < WAIT_LINES; index++) begin
+        ring[index] = 2'(1 + index % 3);
+        address = fresh_line(ring[index]);
+        line[index] = address[47:6];
+        first[index] = issue(ring[index], address);
+        void'(issue(ring[index], address + 48'd8));
+      end
+      wait_all_tagged();
+
+      // held lines open first, in the lowest slots
+      for (int index = 0; index < WAIT_LINES; index++) respond(ring[index], first[index], 1'b0);
+      wait_injected();
+      run_core(10);
+
+      // late head and its line on consecutive edges
+      @(posedge core_clk);
+      #(core_period * 0.2);
+      target = core_cycle - core_cycle % 4 + 8 + pass;
+      for (int word = 0; word < 3; word++) respond(2'd0, head + 16'(word), 1'b0, int'(target - core_cycle) + word);
+      wait_injected();
+      wait_record(2'd0, head + 16'd2, 400);
+
+      // second words in order, then FLUSH
+      for (int index = 0; index < WAIT_LINES; index++) respond(ring[index], first[index] + 16'd1, 1'b0);
+      wait_injected();
+      run_core(10);
+      flush_lines();
+      for (int index = 0; index < WAIT_LINES; index++) wait_written(ring[index], first[index] + 16'd1, 300);
+
+      fault = line_fault(head_line, 8'h07, 2'd0, head);
+      if (fault != "") fail($sformatf("head wait pass %0d: ring 0 head line %011h, answered on three consecutive edges, %s", pass, head_line, fault));
+      for (int index = 0; index < WAIT_LINES; index++) begin
+        fault = line_fault(line[index], 8'h03, ring[index], first[index]);
+        if (fault != "") fail($sformatf("head wait pass %0d: line %011h of ring %0d, which only FLUSH may close, %s", pass, line[index], ring[index], fault));
+      end
+      run_core(40);
+    end
+
+    for (int other = 1; other < 4; other++) respond(2'(other), blocker[other], 1'b0);
+    wait_injected();
+    flush_lines();
+    drain(3000);
+  endtask
+
   // REGISTERS
 
   task automatic check_all_registers();
@@ -3192,6 +3313,7 @@ module staysail_awb_tb;
     run_hold_join(8'd2);
     drain(1000);
     retire_race_case();
+    head_wait_case();
 
     // a little random traffic, then the final state of every register
     set_intervals(8'd64, 8'd32, 8'd64);
