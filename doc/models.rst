@@ -258,7 +258,9 @@ Each counterexample has a directed case in the bench:
   must then be written. Each case must add exactly one to ``DROP_COUNT``.
   It passes on the frozen RTL.
 * P2 is ``retire_wait_bound`` and the ``RETIRE_WAIT 16`` case in
-  ``+test=registers``, and P3 is ``fill_close_pass`` there. Both pass.
+  ``+test=registers``, which pass, and ``head_wait_case`` there, described
+  below, which fails on the release 1.0 RTL. P3 is ``fill_close_pass`` in
+  the same run, and passes.
 * P4 is ``retire_race_case`` in ``+test=registers``, described below. It
   fails on the frozen RTL and passes with the CAM changes described there.
 
@@ -322,8 +324,40 @@ its per-tag state four edges after that bit is set. With ``RETIRE_WAIT`` of
 request for a head answered while it waited can carry the tag's old slot. A
 simulation of ``awb_retire`` alone, outside the bench, showed a request
 naming old slot 7 where the tag's slot was 3. As in P2, the cost is an extra
-line write. No bench case reaches it yet, so the unit is unchanged: the case
-comes first, and then a ``head_age`` that waits four cycles.
+line write.
+
+The bench case is ``head_wait_case`` in ``+test=registers``, with
+``LINE_TIMEOUT`` 255 and ``RETIRE_WAIT`` 3. It first gives every ring 0 head
+tag of its passes an old slot of 0. Three full ring 0 lines are opened one
+at a time while every slot is FREE, so each is placed in slot 0, and error
+answers, which use no slot, then bring ring 0 round its 128 tags to the
+first of them. Each of eight passes then goes as follows:
+
+* Four two-word lines of rings 1 to 3, whose heads are held by unanswered
+  operations, get their first results and open in the lowest slots.
+* The ring 0 head, which has waited far longer than ``RETIRE_WAIT``, is
+  answered, and two more results of its line follow on the next two edges.
+* Once the head's record is written, the held lines get their second
+  results in order and ``FLUSH`` closes them.
+
+The head line must leave in one write with its three results, and each held
+line in one write with its two, since only ``FLUSH`` may close it. These
+checks do not depend on slot numbers. The old slot only aims a premature
+request at the held line in slot 0. The requests take the rings in turn,
+one per core cycle, so in pass n the head response is taken at a core edge
+whose count is n modulo four, and each phase of that turn is met in two
+passes.
+
+On the release 1.0 RTL pass 3 fails::
+
+  ERROR at 15297.532 ns: head wait pass 3: line 0e8804000b7 of ring 1, which
+  only FLUSH may close, went out in 2 writes
+
+A trace of the retire unit's requests, made on a copy of the RTL, showed that
+in this pass the first request after the head's merge write named slot 0,
+which held the ring 1 line, while the head tag's slot was 4. Every later
+request named slot 4. On a copy in which ``head_age`` waits four cycles
+instead of three, all eight passes and the rest of ``+test=registers`` pass.
 
 **P3. The host can read a line before its last merge write.** In 8 cycles
 two responses fill line 0 back to back. The second one's lookup closes the
