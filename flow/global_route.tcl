@@ -18,28 +18,21 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $::env(FLOW_PATHS
 # REPAIR ON ROUTED WIRES
 # Repair works on the global route's parasitics. The changed design is then
 # routed again from the start, because the incremental router overran an
-# edge's usage counter here (GRT-0228) while repair edited nets. The new
-# routes read worse than repair's own estimate (r09: +12.3 ps in repair,
-# -72.7 ps once routed again), so a second round runs while setup at SS
-# misses the margin.
-proc worst_setup {corner} {
-    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
-}
-for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-    repair_design
-    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
-        -max_utilization $route_max_utilization
-    repair_timing -hold -hold_margin $hold_margin \
-        -max_buffer_percent $hold_max_buffer_percent -max_utilization $route_max_utilization
-    detailed_placement
-    check_placement
-    global_route -congestion_iterations $congestion_iterations \
-        -congestion_report_file $::env(FLOW_CONGESTION_REPORT).round$round -verbose
-    global_connect
-    estimate_parasitics -global_routing
-    timing_summary "Timing after repair round $round on the global route, functional mode"
-    if {[worst_setup SS] >= $route_setup_margin} break
-}
+# edge's usage counter here (GRT-0228) while repair edited nets. A second
+# repair on the new routes stops with EST-0104 (inconsistent parasitics
+# state), so the one round repairs to the full margin.
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
+    -max_utilization $route_max_utilization
+repair_timing -hold -hold_margin $hold_margin \
+    -max_buffer_percent $hold_max_buffer_percent -max_utilization $route_max_utilization
+detailed_placement
+check_placement
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $::env(FLOW_CONGESTION_REPORT).repaired -verbose
+global_connect
+estimate_parasitics -global_routing
+timing_summary "Timing after repair on the global route, functional mode"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_PATHS_REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(FLOW_PATHS_REPORT)
 report_clock_skew
@@ -47,6 +40,9 @@ report_clock_skew
 # DETAILED ROUTING GATE
 # Detailed routing should start only with setup at SS met with the margin
 # in both at-speed modes; the stage says where it stands.
+proc worst_setup {corner} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+}
 set gate {}
 foreach mode {func capture} {
     read_sdc sdc/$mode.sdc

@@ -1,5 +1,5 @@
 # CLOCK TREE, ROUTING AND FINISH
-ROUTE_SESSION := flow/route_session.tcl flow/timing_summary.tcl
+ROUTE_SESSION := flow/route_session.tcl flow/timing_summary.tcl flow/layer_rc.tcl
 
 # Each stage hashes only the sections of flow/route_config.tcl that it
 # reads (CORNERS always), besides the common sections of flow/config.tcl

@@ -62,10 +62,15 @@ set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t
 # estimate and the extracted layout at FF. At 15 ps nearly every short path
 # in the block needed a buffer.
 set hold_margin 5
-set route_setup_margin 10
-# The ECO's fresh route gave back up to 7.4 ps of setup and 3 ps of hold
-# against its estimate (r07), so it repairs to these margins.
-set eco_setup_margin 10
+# The global route's estimate of setup at SS read 19 ps optimistic on
+# average against the detailed route's extraction in r09, and 38 ps at the
+# 95th percentile of core paths; with the fitted layer values, 5 and 31 ps
+# (runs/r09_correlation.rst). Repair at global route holds that margin.
+set route_setup_margin 30
+# The extraction of the detailed route read up to 14.5 ps worse than the
+# final database at the 95th percentile of core paths in r09, so the ECO
+# repairs setup to this margin.
+set eco_setup_margin 15
 set eco_hold_margin 5
 set eco_split_loads 20
 set hold_max_buffer_percent 20
@@ -76,7 +81,6 @@ set route_max_utilization 70
 # register files on M6, so the reductions are light.
 set route_adjustment {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set congestion_iterations 50
-set route_repair_rounds 2
 
 # DETAILED ROUTE
 # In r04 the violations fell from 29,687 to 59 in five iterations and then

@@ -24,4 +24,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock wires run mostly on M4 and M5, not on the platform's blend.
 set_wire_rc -clock -layer $clock_layer
+# Signal layers take the values fitted to r09's extraction, after the clock
+# wire is set, so that only the global route's estimate changes.
+source flow/layer_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
