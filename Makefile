@@ -69,7 +69,8 @@ size-cases:
 
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, then our own
-# checks of what signoff does not measure. Each part runs even when an
+# checks of what signoff does not measure, the controller simulation of
+# the final netlist among them. Each part runs even when an
 # earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -79,7 +80,7 @@ signoff: route views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_SHIFT_CHAINS=$(SCAN_CHAINS) || status=1; \
-	$(MAKE) --no-print-directory occ xprop size-check || status=1; \
+	$(MAKE) --no-print-directory occ occ-final xprop size-check || status=1; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_SCAN_CHAINS=$(SCAN_CHAINS) $(RUN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) $(RUN_OPENROAD) scripts/check_vt.tcl || status=1; \
 	exit $$status
