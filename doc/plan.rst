@@ -504,8 +504,8 @@ number of sites.
   | resets |                |         | drain queue   |         | state     |
   | core   |                |         | (one region)  |         |           |
   | clock  |  line and completion queues at the domain boundary             |
-  | entry  |          ML0 ML1 | host writer lane registers | ML2 ML3        |
-  |        |  host writer output stage along the south edge                 |
+  | entry  | output   ML0 ML1 | host writer lane registers | ML2 ML3 output |
+  |        | flops    (flush) | and output flops           | (flush) flops  |
   +--------+----------------------------------------------------------------+
   west: core_clk fab_clk ahb_* scan_*   south: host_wr_* spread, host_clk
                                         and host_wr_ready at mid-edge
@@ -608,16 +608,16 @@ Clock insertion
 
 Insertion must stay within 350 ps at SS, controller included, and skew within
 80 ps per domain. From the west pin to the farthest core register at the east
-end is about 290 um (about 133 um to the controller and 160 um on). A stock
-tree at about 0.5 ps/um would spend about 145 ps on that distance alone, while
-the spine at about 0.3 ps/um takes about 87 ps.
+end is about 306 um on the fixed outline (about 133 um to the controller and
+173 um on). A stock tree at about 0.5 ps/um would spend about 153 ps on that
+distance alone, while the spine at about 0.3 ps/um takes about 92 ps.
 
 =================  ===========  =========================================
 part               SS budget    basis
 =================  ===========  =========================================
 port buffer        20 ps
 controller         80 ps        ICG and one selection stage
-spine              100 ps       about 290 um at about 0.3 ps/um
+spine              100 ps       about 306 um at about 0.3 ps/um
 leaves             100 ps       local tree below the spine
 total              300 ps       of 350 ps, leaving 50 ps
 =================  ===========  =========================================
@@ -743,8 +743,8 @@ The dominant terms, counted from the register widths of the units, are:
 
 With scan flops, the 42-bit comparator of each slot and the muxes of the
 per-tag state, we expect 40,000 to 50,000 cells after synthesis.
-``OPEN_LINES`` (16 to 48, planned 32) moves the size most, at about 1,050
-cells a slot. The retire unit (per-tag state for 512 tags, about 21,800 cells)
+``OPEN_LINES`` (16 to 48, planned 32) moves the size most, at about 550
+cells a slot (56,441 cells at 32 slots and 54,235 at 28). The retire unit (per-tag state for 512 tags, about 21,800 cells)
 and the CAM hold most of the block, so the first synthesis at 32 slots gave
 56,441 cells. At 24 slots the scattered run fell to 434 line writes per 1000
 host cycles, below the required 500, while 28 slots keep 500. We therefore
