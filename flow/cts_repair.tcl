@@ -1,6 +1,10 @@
 source flow/route_session.tcl
 source flow/timing_summary.tcl
 
+# SCAN ORDER
+# Chains are regrouped by clock leaf before hold repair sees their hops.
+source flow/scan_reorder.tcl
+
 # FUNCTIONAL MODE
 # Setup is repaired at SS and hold at FF and SS, on the built tree.
 set ::clock_tree_built 1

@@ -37,7 +37,7 @@ $(TREE_ODB): $(BUILD)/cts/cts.sha1 | $(LIB_STAMP)
 
 # REPAIR IN FUNCTIONAL MODE
 $(BUILD)/cts/repair.sha1: $(TREE_ODB) FORCE
-	$(call route_stamp,$(TREE_ODB) flow/cts_repair.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR)
+	$(call route_stamp,$(TREE_ODB) flow/cts_repair.tcl flow/scan_reorder.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR)
 
 $(CTS_REPAIR_ODB): $(BUILD)/cts/repair.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(TREE_ODB) FLOW_OUTPUT_ODB=$@ \
