@@ -55,6 +55,41 @@ foreach iterm [load_pins $scan_net] {
     lappend port_nets $feed
 }
 
+# MODE PIN REPEATERS
+# test_mode and scan_at_speed are held by case analysis in every mode, and
+# repair_design skips a net that case analysis makes constant, so no repair
+# ever buffers them. The host controller's move stretches each of them
+# about 150 um from its port buffer at the west pin (r09: 372.2 ps of slew
+# at SS). A repeater halfway drives the host controller's loads.
+foreach port $mode_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [load_pins $net] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set net [[buffer_pin [$iterm getInst] OUTPUT] getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [load_pins $net] {
+        if {[string match $host_controller_pattern [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    if {![llength $loads]} continue
+    set x [pin_x [driver_of $net]]
+    set y [pin_y [driver_of $net]]
+    foreach iterm $loads {
+        incr x [expr {[pin_x $iterm] / [llength $loads]}]
+        incr y [expr {[pin_y $iterm] / [llength $loads]}]
+    }
+    set repeater [place_buffer ${port}_repeater $mode_repeater [expr {$x / 2}] [expr {$y / 2}]]
+    set out [odb::dbNet_create $block ${port}_repeater_net]
+    [buffer_pin $repeater INPUT] connect $net
+    [buffer_pin $repeater OUTPUT] connect $out
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    puts "$port: repeater drives [llength $loads] loads of the host controller"
+}
+
 # CLOCK PATH CELLS
 # The selects and the clock gates are the slowest stages of each tree, so
 # they take SLVT, and each gate is sized for its own loads and moved to

@@ -9,6 +9,8 @@ set fab_domain {root u_fab_clock_mux.u_select net fab_gclk}
 set clock_layer M5
 set host_controller_pattern {u_host_occ.*}
 set host_controller_height 6.0
+set mode_ports {test_mode scan_at_speed}
+set mode_repeater BUFx12f_ASAP7_75t_L
 # Every clock port drives a strong buffer at its pin, the tree's first
 # stage, so no register hangs on a port.
 set buffered_clock_ports {scan_clk core_clk host_clk}
