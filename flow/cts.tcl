@@ -112,6 +112,7 @@ source flow/scan_enable_tree.tcl
 set boxes [macro_boxes]
 set gates 0
 set clones 0
+set enables 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[string match u_*_occ.* [$inst getName]]} continue
@@ -122,11 +123,10 @@ foreach inst [$block getInsts] {
     set points {}
     foreach iterm $loads { lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm] }
     set groups [split_clear $points $clock_gate_group_loads [to_dbu $clock_gate_group_span] $boxes]
-    set first 1
+    set copies {}
     foreach group $groups {
-        if {$first} {
+        if {![llength $copies]} {
             set gate $inst
-            set first 0
         } else {
             set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_[incr clones]]
             foreach pin {CLK ENA SE} {
@@ -154,11 +154,33 @@ foreach inst [$block getInsts] {
         $gate setLocation [expr {$x / [llength $group] - [[$gate getMaster] getWidth] / 2}] \
             [expr {$y / [llength $group] - [[$gate getMaster] getHeight] / 2}]
         $gate setPlacementStatus PLACED
+        lappend copies $gate
         incr gates
     }
+
+    # The copies share the gate's enable net, which now runs to every one
+    # of them, and repair buffers it only up to the limit (r09: cloned
+    # enables at 310 to 315 ps of slew at SS after the tree stage, against
+    # 320 ps). The copies' enables get a buffer tree of their own by
+    # location, a leaf for each group of nearby copies and a root at their
+    # centre, so the enable's driver sees one load.
+    set enable [[$inst findITerm ENA] getNet]
+    if {[llength $copies] < 2 || $enable eq "NULL"} continue
+    set points {}
+    foreach gate $copies { lappend points [iterm_point [$gate findITerm ENA]] }
+    set prefix clock_gate_enable_[incr enables]
+    set groups [split_points $points $clock_gate_enable_loads [to_dbu $clock_gate_group_span]]
+    set inputs [buffer_groups $groups $clock_gate_enable_buffer $prefix]
+    if {[llength $inputs] > 1} {
+        set points {}
+        foreach iterm $inputs { lappend points [iterm_point $iterm] }
+        set inputs [buffer_groups [list $points] $clock_gate_enable_buffer ${prefix}_root]
+    }
+    [lindex $inputs 0] connect $enable
 }
 puts "Clock gates: $clones clones"
 puts "Moved and sized $gates clock gates"
+puts "Clock gate enable trees: $enables"
 
 # SPINES
 set spine_nets $port_nets

@@ -31,6 +31,8 @@ set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 # a tree of its own.
 set clock_gate_group_loads 20
 set clock_gate_group_span 40.0
+set clock_gate_enable_buffer BUFx4_ASAP7_75t_L
+set clock_gate_enable_loads 8
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
 # The rule widens only M6 and M7, to three times the minimum width, since

@@ -47,7 +47,7 @@ proc iterm_point {iterm} {
 
 # One level: a buffer at the centre of each group drives the group's pins.
 # Returns the buffers' input pins.
-proc buffer_groups {groups master level} {
+proc buffer_groups {groups master prefix} {
     set inputs {}
     set index 0
     foreach group $groups {
@@ -57,7 +57,7 @@ proc buffer_groups {groups master level} {
             incr x [lindex $point 0]
             incr y [lindex $point 1]
         }
-        set name scan_enable_${level}_[incr index]
+        set name ${prefix}_[incr index]
         set buffer [place_buffer $name $master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
         set net [odb::dbNet_create $::block ${name}_net]
         [buffer_pin $buffer OUTPUT] connect $net
@@ -88,12 +88,12 @@ proc build_scan_enable_tree {port leaf_loads fanout leaf_master inner_master roo
     set points {}
     foreach iterm $loads { lappend points [iterm_point $iterm] }
     set level 0
-    set inputs [buffer_groups [split_points $points $leaf_loads] $leaf_master $level]
+    set inputs [buffer_groups [split_points $points $leaf_loads] $leaf_master scan_enable_$level]
     set counts [llength $inputs]
     while {[llength $inputs] > $fanout} {
         set points {}
         foreach iterm $inputs { lappend points [iterm_point $iterm] }
-        set inputs [buffer_groups [split_points $points $fanout] $inner_master [incr level]]
+        set inputs [buffer_groups [split_points $points $fanout] $inner_master scan_enable_[incr level]]
         lappend counts [llength $inputs]
     }
     # The root stands beside the driver of the source net.
@@ -111,7 +111,7 @@ proc build_scan_enable_tree {port leaf_loads fanout leaf_master inner_master roo
     }
     set points {}
     foreach iterm $inputs { lappend points [iterm_point $iterm] }
-    set root [lindex [buffer_groups [list $points] $root_master root] 0]
+    set root [lindex [buffer_groups [list $points] $root_master scan_enable_root] 0]
     [$root getInst] setLocation [expr {$x - [[[$root getInst] getMaster] getWidth] / 2}] \
         [expr {$y - [[[$root getInst] getMaster] getHeight] / 2}]
     $root connect $source_net
