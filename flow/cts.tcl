@@ -1,5 +1,6 @@
 source flow/route_session.tcl
 source flow/clock_spine.tcl
+source flow/clock_arrivals.tcl
 set db [ord::get_db]
 read_sdc sdc/func.sdc
 
@@ -203,9 +204,51 @@ foreach net $spine_nets {
     assign_ndr -ndr [dict get $spine_ndr name] -net [$net getName]
 }
 
-# LEAF TREES
+# LEAF BUFFERS
+# The tree builder takes a clock gate for a sink and hangs it below a leaf
+# buffer of its own, so every gated register sat one stage deeper than the
+# others and the balance chains then lifted the others towards it (r09:
+# u_line_cam.drained_slot[2], the latest core register, 391.4 ps in capture
+# at SS). The registers of each tree net are therefore grouped here like a
+# gate's loads, each group behind a leaf buffer at its centre, and the tree
+# builder clusters nothing: it builds its levels above leaf buffers and
+# gates alike.
 set fab_net [$block findNet [dict get $fab_domain net]]
 set tree_nets [concat $tap_nets [list $fab_net]]
+set leaf_buffers 0
+foreach net $tree_nets {
+    set points {}
+    foreach iterm [load_pins $net] {
+        if {[is_register [[$iterm getInst] getMaster]]} {
+            lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm]
+        }
+    }
+    if {![llength $points]} continue
+    foreach group [split_clear $points $sink_cluster_size [to_dbu $sink_cluster_diameter] $boxes] {
+        set x 0
+        set y 0
+        foreach point $group {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        foreach {limit master} $leaf_buffer_sizes {
+            if {[llength $group] <= $limit} break
+        }
+        set name clock_leaf_[incr leaf_buffers]
+        set buffer [place_buffer $name $master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        set out [clock_net $name]
+        [buffer_pin $buffer OUTPUT] connect $out
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [buffer_pin $buffer INPUT] connect $net
+    }
+}
+puts "Leaf buffers: $leaf_buffers"
+
+# LEAF TREES
 # A gate with few loads drives them alone, since a tree below it would
 # only add a buffer stage.
 foreach net [gated_nets $tree_nets] {
@@ -216,19 +259,16 @@ foreach net $tree_nets { lappend names [$net getName] }
 puts "Tree nets: [llength $names]"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $names \
-    -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
-    -sink_clustering_max_diameter $sink_cluster_diameter \
-    -apply_ndr none
+    -buf_list $tree_buffers -root_buf $tree_root_buffer -apply_ndr none
 set spine_names {}
 foreach net $spine_nets { lappend spine_names [$net getName] }
 set_dont_touch [get_nets $spine_names]
 
 # MACROS ON THE LEAVES
-# Each clock pin gets a buffer of its own beside it, of the master of the
-# nearest leaf driver of its domain (a leaf drives registers with no gate
-# between) and fed from that driver's input, so the macro is clocked at
-# the depth of the leaves. Hung directly on a leaf net, with its wire run
+# Each clock pin gets a leaf buffer of the largest size beside it, fed
+# from the input of the nearest leaf driver of its domain (a leaf drives
+# registers with no gate between), so the macro is clocked at the depth of
+# the leaves. Hung directly on a leaf net, with its wire run
 # from the leaf's centre to the pin edge, a register file was the latest
 # sink of its tree at SS (470 ps).
 foreach domain [list $core_domain $host_domain] {
@@ -253,7 +293,7 @@ foreach entry $macro_pins {
         }
     }
     set leaf_driver [$best getInst]
-    set buffer [place_buffer clock_macro_[incr macro_buffers] [[$leaf_driver getMaster] getName] $x $y]
+    set buffer [place_buffer clock_macro_[incr macro_buffers] [lindex $leaf_buffer_sizes end] $x $y]
     # A spine net is dont_touch once its tree is built; the copy joins it
     # all the same.
     set feed [[buffer_pin $leaf_driver INPUT] getNet]
@@ -284,7 +324,6 @@ report_clock_skew
 # loads, one buffer for every two steps of the gap, so a round never
 # overshoots the latest leaf. The buffer is sized for the leaf's loads, so
 # that each one adds about one step whatever it drives.
-source flow/clock_arrivals.tcl
 set balance_count 0
 
 proc leaf_latencies {root} {

@@ -43,8 +43,11 @@ set spine_buffer BUFx16f_ASAP7_75t_SL
 set spine_ndr {name clock_spine width {M6:M7 *3} spacing {M4:M7 *2}}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
+# Registers are grouped into leaves by script, at most this many within
+# this half perimeter in um, and the leaf buffer is sized like a gate.
 set sink_cluster_size 20
 set sink_cluster_diameter 40
+set leaf_buffer_sizes {8 BUFx4_ASAP7_75t_SL 1000000 BUFx8_ASAP7_75t_SL}
 # Balance buffer master by the leaf's load count. A BUFx4 driving 21
 # loads added 70 ps at SS in one step and overshot the latest leaf.
 set balance_buffers {4 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
