@@ -171,11 +171,12 @@ foreach inst [$block getInsts] {
     foreach gate $copies { lappend points [iterm_point [$gate findITerm ENA]] }
     set prefix clock_gate_enable_[incr enables]
     set groups [split_points $points $clock_gate_enable_loads [to_dbu $clock_gate_group_span]]
-    set inputs [buffer_groups $groups $clock_gate_enable_buffer $prefix]
+    lassign $clock_gate_enable_buffers leaf_master root_master
+    set inputs [buffer_groups $groups $leaf_master $prefix]
     if {[llength $inputs] > 1} {
         set points {}
         foreach iterm $inputs { lappend points [iterm_point $iterm] }
-        set inputs [buffer_groups [list $points] $clock_gate_enable_buffer ${prefix}_root]
+        set inputs [buffer_groups [list $points] $root_master ${prefix}_root]
     }
     [lindex $inputs 0] connect $enable
 }

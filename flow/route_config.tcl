@@ -31,7 +31,10 @@ set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 # a tree of its own.
 set clock_gate_group_loads 20
 set clock_gate_group_span 40.0
-set clock_gate_enable_buffer BUFx4_ASAP7_75t_L
+# Leaf and root masters of the enable tree of a cloned gate. The root
+# drives leaves up to 175 um apart, and a BUFx4 there gave 331 ps of slew
+# at SS on global routes.
+set clock_gate_enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_enable_loads 8
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
