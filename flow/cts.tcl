@@ -266,12 +266,12 @@ foreach net $spine_nets { lappend spine_names [$net getName] }
 set_dont_touch [get_nets $spine_names]
 
 # MACROS ON THE LEAVES
-# Each clock pin gets a leaf buffer of the largest size beside it, fed
-# from the input of the nearest leaf driver of its domain (a leaf drives
-# registers with no gate between), so the macro is clocked at the depth of
-# the leaves. Hung directly on a leaf net, with its wire run
-# from the leaf's centre to the pin edge, a register file was the latest
-# sink of its tree at SS (470 ps).
+# Each clock pin gets a buffer of its own beside it, of the largest balance
+# master, fed one level above the nearest leaf driver of its domain (a leaf
+# drives registers with no gate between), and the balance rounds below
+# bring it up to the leaves. Hung directly on a leaf net, a register file
+# was the latest sink of its tree at SS (470 ps), and fed at the leaves'
+# own level the pending lanes still came after every register.
 foreach domain [list $core_domain $host_domain] {
     set root [$block findNet [dict get $domain net]]
     set leaves [leaf_nets [list $root]]
@@ -294,10 +294,11 @@ foreach entry $macro_pins {
         }
     }
     set leaf_driver [$best getInst]
-    set buffer [place_buffer clock_macro_[incr macro_buffers] [lindex $leaf_buffer_sizes end] $x $y]
-    # A spine net is dont_touch once its tree is built; the copy joins it
+    set buffer [place_buffer clock_macro_[incr macro_buffers] [lindex $balance_buffers end] $x $y]
+    # A spine net is dont_touch once its tree is built; the buffer joins it
     # all the same.
-    set feed [[buffer_pin $leaf_driver INPUT] getNet]
+    set parent [[driver_of [[buffer_pin $leaf_driver INPUT] getNet]] getInst]
+    set feed [[buffer_pin $parent INPUT] getNet]
     set held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
     [buffer_pin $buffer INPUT] connect $feed
@@ -305,7 +306,7 @@ foreach entry $macro_pins {
     set net [clock_net clock_macro_$macro_buffers]
     [buffer_pin $buffer OUTPUT] connect $net
     $iterm connect $net
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$leaf_driver getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from the input of [$parent getName], above [$leaf_driver getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 detailed_placement
 check_placement
