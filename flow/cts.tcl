@@ -1,5 +1,6 @@
 source flow/route_session.tcl
 source flow/clock_spine.tcl
+source flow/clock_arrivals.tcl
 set db [ord::get_db]
 read_sdc sdc/func.sdc
 
@@ -55,6 +56,41 @@ foreach iterm [load_pins $scan_net] {
     lappend port_nets $feed
 }
 
+# MODE PIN REPEATERS
+# test_mode and scan_at_speed are held by case analysis in every mode, and
+# repair_design skips a net that case analysis makes constant, so no repair
+# ever buffers them. The host controller's move stretches each of them
+# about 150 um from its port buffer at the west pin (r09: 372.2 ps of slew
+# at SS). A repeater halfway drives the host controller's loads.
+foreach port $mode_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [load_pins $net] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set net [[buffer_pin [$iterm getInst] OUTPUT] getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [load_pins $net] {
+        if {[string match $host_controller_pattern [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    if {![llength $loads]} continue
+    set x [pin_x [driver_of $net]]
+    set y [pin_y [driver_of $net]]
+    foreach iterm $loads {
+        incr x [expr {[pin_x $iterm] / [llength $loads]}]
+        incr y [expr {[pin_y $iterm] / [llength $loads]}]
+    }
+    set repeater [place_buffer ${port}_repeater $mode_repeater [expr {$x / 2}] [expr {$y / 2}]]
+    set out [odb::dbNet_create $block ${port}_repeater_net]
+    [buffer_pin $repeater INPUT] connect $net
+    [buffer_pin $repeater OUTPUT] connect $out
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    puts "$port: repeater drives [llength $loads] loads of the host controller"
+}
+
 # CLOCK PATH CELLS
 # The selects and the clock gates are the slowest stages of each tree, so
 # they take SLVT, and each gate is sized for its own loads and moved to
@@ -77,6 +113,7 @@ source flow/scan_enable_tree.tcl
 set boxes [macro_boxes]
 set gates 0
 set clones 0
+set enables 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[string match u_*_occ.* [$inst getName]]} continue
@@ -87,11 +124,10 @@ foreach inst [$block getInsts] {
     set points {}
     foreach iterm $loads { lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm] }
     set groups [split_clear $points $clock_gate_group_loads [to_dbu $clock_gate_group_span] $boxes]
-    set first 1
+    set copies {}
     foreach group $groups {
-        if {$first} {
+        if {![llength $copies]} {
             set gate $inst
-            set first 0
         } else {
             set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_[incr clones]]
             foreach pin {CLK ENA SE} {
@@ -119,11 +155,34 @@ foreach inst [$block getInsts] {
         $gate setLocation [expr {$x / [llength $group] - [[$gate getMaster] getWidth] / 2}] \
             [expr {$y / [llength $group] - [[$gate getMaster] getHeight] / 2}]
         $gate setPlacementStatus PLACED
+        lappend copies $gate
         incr gates
     }
+
+    # The copies share the gate's enable net, which now runs to every one
+    # of them, and repair buffers it only up to the limit (r09: cloned
+    # enables at 310 to 315 ps of slew at SS after the tree stage, against
+    # 320 ps). The copies' enables get a buffer tree of their own by
+    # location, a leaf for each group of nearby copies and a root at their
+    # centre, so the enable's driver sees one load.
+    set enable [[$inst findITerm ENA] getNet]
+    if {[llength $copies] < 2 || $enable eq "NULL"} continue
+    set points {}
+    foreach gate $copies { lappend points [iterm_point [$gate findITerm ENA]] }
+    set prefix clock_gate_enable_[incr enables]
+    set groups [split_points $points $clock_gate_enable_loads [to_dbu $clock_gate_group_span]]
+    lassign $clock_gate_enable_buffers leaf_master root_master
+    set inputs [buffer_groups $groups $leaf_master $prefix]
+    if {[llength $inputs] > 1} {
+        set points {}
+        foreach iterm $inputs { lappend points [iterm_point $iterm] }
+        set inputs [buffer_groups [list $points] $root_master ${prefix}_root]
+    }
+    [lindex $inputs 0] connect $enable
 }
 puts "Clock gates: $clones clones"
 puts "Moved and sized $gates clock gates"
+puts "Clock gate enable trees: $enables"
 
 # SPINES
 set spine_nets $port_nets
@@ -146,9 +205,51 @@ foreach net $spine_nets {
     assign_ndr -ndr [dict get $spine_ndr name] -net [$net getName]
 }
 
-# LEAF TREES
+# LEAF BUFFERS
+# The tree builder takes a clock gate for a sink and hangs it below a leaf
+# buffer of its own, so every gated register sat one stage deeper than the
+# others and the balance chains then lifted the others towards it (r09:
+# u_line_cam.drained_slot[2], the latest core register, 391.4 ps in capture
+# at SS). The registers of each tree net are therefore grouped here like a
+# gate's loads, each group behind a leaf buffer at its centre, and the tree
+# builder clusters nothing: it builds its levels above leaf buffers and
+# gates alike.
 set fab_net [$block findNet [dict get $fab_domain net]]
 set tree_nets [concat $tap_nets [list $fab_net]]
+set leaf_buffers 0
+foreach net $tree_nets {
+    set points {}
+    foreach iterm [load_pins $net] {
+        if {[is_register [[$iterm getInst] getMaster]]} {
+            lappend points [list [pin_x $iterm] [pin_y $iterm] $iterm]
+        }
+    }
+    if {![llength $points]} continue
+    foreach group [split_clear $points $sink_cluster_size [to_dbu $sink_cluster_diameter] $boxes] {
+        set x 0
+        set y 0
+        foreach point $group {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        foreach {limit master} $leaf_buffer_sizes {
+            if {[llength $group] <= $limit} break
+        }
+        set name clock_leaf_[incr leaf_buffers]
+        set buffer [place_buffer $name $master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        set out [clock_net $name]
+        [buffer_pin $buffer OUTPUT] connect $out
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [buffer_pin $buffer INPUT] connect $net
+    }
+}
+puts "Leaf buffers: $leaf_buffers"
+
+# LEAF TREES
 # A gate with few loads drives them alone, since a tree below it would
 # only add a buffer stage.
 foreach net [gated_nets $tree_nets] {
@@ -159,21 +260,18 @@ foreach net $tree_nets { lappend names [$net getName] }
 puts "Tree nets: [llength $names]"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $names \
-    -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
-    -sink_clustering_max_diameter $sink_cluster_diameter \
-    -apply_ndr none
+    -buf_list $tree_buffers -root_buf $tree_root_buffer -apply_ndr none
 set spine_names {}
 foreach net $spine_nets { lappend spine_names [$net getName] }
 set_dont_touch [get_nets $spine_names]
 
 # MACROS ON THE LEAVES
-# Each clock pin gets a buffer of its own beside it, of the master of the
-# nearest leaf driver of its domain (a leaf drives registers with no gate
-# between) and fed from that driver's input, so the macro is clocked at
-# the depth of the leaves. Hung directly on a leaf net, with its wire run
-# from the leaf's centre to the pin edge, a register file was the latest
-# sink of its tree at SS (470 ps).
+# Each clock pin gets a buffer of its own beside it, of the largest balance
+# master, fed one level above the nearest leaf driver of its domain (a leaf
+# drives registers with no gate between), and the balance rounds below
+# bring it up to the leaves. Hung directly on a leaf net, a register file
+# was the latest sink of its tree at SS (470 ps), and fed at the leaves'
+# own level the pending lanes still came after every register.
 foreach domain [list $core_domain $host_domain] {
     set root [$block findNet [dict get $domain net]]
     set leaves [leaf_nets [list $root]]
@@ -196,10 +294,11 @@ foreach entry $macro_pins {
         }
     }
     set leaf_driver [$best getInst]
-    set buffer [place_buffer clock_macro_[incr macro_buffers] [[$leaf_driver getMaster] getName] $x $y]
-    # A spine net is dont_touch once its tree is built; the copy joins it
+    set buffer [place_buffer clock_macro_[incr macro_buffers] [lindex $balance_buffers end] $x $y]
+    # A spine net is dont_touch once its tree is built; the buffer joins it
     # all the same.
-    set feed [[buffer_pin $leaf_driver INPUT] getNet]
+    set parent [[driver_of [[buffer_pin $leaf_driver INPUT] getNet]] getInst]
+    set feed [[buffer_pin $parent INPUT] getNet]
     set held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
     [buffer_pin $buffer INPUT] connect $feed
@@ -207,7 +306,7 @@ foreach entry $macro_pins {
     set net [clock_net clock_macro_$macro_buffers]
     [buffer_pin $buffer OUTPUT] connect $net
     $iterm connect $net
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$leaf_driver getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from the input of [$parent getName], above [$leaf_driver getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 detailed_placement
 check_placement
@@ -227,7 +326,6 @@ report_clock_skew
 # loads, one buffer for every two steps of the gap, so a round never
 # overshoots the latest leaf. The buffer is sized for the leaf's loads, so
 # that each one adds about one step whatever it drives.
-source flow/clock_arrivals.tcl
 set balance_count 0
 
 proc leaf_latencies {root} {

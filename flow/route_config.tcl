@@ -9,6 +9,8 @@ set fab_domain {root u_fab_clock_mux.u_select net fab_gclk}
 set clock_layer M5
 set host_controller_pattern {u_host_occ.*}
 set host_controller_height 6.0
+set mode_ports {test_mode scan_at_speed}
+set mode_repeater BUFx12f_ASAP7_75t_L
 # Every clock port drives a strong buffer at its pin, the tree's first
 # stage, so no register hangs on a port.
 set buffered_clock_ports {scan_clk core_clk host_clk}
@@ -29,6 +31,11 @@ set clock_gate_sizes {8 ICGx2_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 # a tree of its own.
 set clock_gate_group_loads 20
 set clock_gate_group_span 40.0
+# Leaf and root masters of the enable tree of a cloned gate. The root
+# drives leaves up to 175 um apart, and a BUFx4 there gave 331 ps of slew
+# at SS on global routes.
+set clock_gate_enable_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_enable_loads 8
 set gated_tree_min_loads 20
 set spine_buffer BUFx16f_ASAP7_75t_SL
 # The rule widens only M6 and M7, to three times the minimum width, since
@@ -39,8 +46,11 @@ set spine_buffer BUFx16f_ASAP7_75t_SL
 set spine_ndr {name clock_spine width {M6:M7 *3} spacing {M4:M7 *2}}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
+# Registers are grouped into leaves by script, at most this many within
+# this half perimeter in um, and the leaf buffer is sized like a gate.
 set sink_cluster_size 20
 set sink_cluster_diameter 40
+set leaf_buffer_sizes {8 BUFx4_ASAP7_75t_SL 1000000 BUFx8_ASAP7_75t_SL}
 # Balance buffer master by the leaf's load count. A BUFx4 driving 21
 # loads added 70 ps at SS in one step and overshot the latest leaf.
 set balance_buffers {4 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
