@@ -1,36 +1,96 @@
 source flow/route_session.tcl
 source flow/timing_summary.tcl
+source flow/clock_spine.tcl
+source flow/scan_enable_tree.tcl
+set db [ord::get_db]
+set ::clock_tree_built 1
 
 # EXTRACTED PARASITICS
-# The routed database is extracted afresh, so repair sees the wires that
-# sign-off will see.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# flow/eco_extract.tcl extracts the routed database in its own session and
+# this one reads the SPEF, so the wires that the ECO keeps reach the
+# detailed router as it left them. Extraction here dropped every net's
+# patches, and the kept wires then gave 3.2 million violations in the
+# first pass of the detailed router, which crashed (r09).
 set spef $::env(FLOW_ECO_SPEF)
-write_spef $spef
+if {"FF" ni $corners} {
+    error "ECO: hold repair needs the FF corner, loaded corners are $corners"
+}
 
-# GLOBAL ROUTES
-# The routed database keeps no global routes, which the resizer's edits
-# update, so the design is routed globally first: with none the resizer
-# crashed (r06). It estimates each net that it changes from placement.
+# LAYOUT BEFORE THE REPAIR
+# A cell keeps its wires when its pins keep their shapes and places, so a
+# threshold swap with the same layout counts as unchanged.
+set footprints {}
+proc footprint {master} {
+    set name [$master getName]
+    if {![dict exists $::footprints $name]} {
+        set shapes [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+        dict set ::footprints $name $shapes
+    }
+    return [dict get $::footprints $name]
+}
+
+proc place_of {inst} {
+    return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+}
+
+set masters {}
+set places {}
+set pins {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set places $name [place_of $inst]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set pins $name/[[$iterm getMTerm] getName] [$net getName] }
+    }
+}
+
+# Nets on either side of a pin that is new, moved, reshaped or connected
+# anew.
+proc changed_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set moved [expr {![dict exists $::places $name] || [dict get $::places $name] ne [place_of $inst]}]
+        foreach iterm [$inst getITerms] {
+            set pin $name/[[$iterm getMTerm] getName]
+            set old [expr {[dict exists $::pins $pin] ? [dict get $::pins $pin] : ""}]
+            set net [$iterm getNet]
+            set new [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {!$moved && $old eq $new} continue
+            foreach net_name [list $old $new] {
+                if {$net_name ne ""} { dict set nets $net_name 1 }
+            }
+        }
+    }
+    set result {}
+    foreach net_name [dict keys $nets] {
+        set net [$::block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend result $net }
+    }
+    return $result
+}
+
+# INCREMENTAL GLOBAL ROUTE
+# The routed database keeps the guides of its own global route. The
+# incremental router starts from them and routes again only the nets that
+# the repair and the legalizer change, so every other net keeps its wires
+# and its extracted parasitics.
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $congestion_iterations
+global_route -start_incremental
 estimate_parasitics -placement
-
-# REPAIR
-# Only new and resized cells may move. Setup repair sizes cells, swaps
-# pins and changes threshold only: buffer removal crashed in its slew
-# estimate, and rebuffering stopped with RSZ-0074 on a net whose global
-# route missed pins (r06). Slew repair keeps a 20% margin, since r06's
-# sign-off found 121 pins over the 320 ps limit at SS where the flow's
-# estimate found 28, and r07's still found 12 with a 10% margin. Shift
-# mode, where both trees hang on scan_clk, repairs hold on what func left.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
 
 # SPLIT SLEW BUFFERS
 # A slew buffer that drives many loads is judged on a wire estimated from
@@ -38,9 +98,6 @@ foreach inst [$block getInsts] {
 # loads reached 336 ps at FF against the 320 ps limit (r08). Its loads are
 # split by location into groups, each driven by a copy of the buffer
 # placed at the group's centre.
-set db [ord::get_db]
-source flow/clock_spine.tcl
-source flow/scan_enable_tree.tcl
 proc split_slew_buffers {limit} {
     set copies 0
     foreach inst [$::block getInsts] {
@@ -70,56 +127,116 @@ proc split_slew_buffers {limit} {
                 $iterm disconnect
                 $iterm connect $net
             }
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+            est::estimate_parasitic_net [sta::find_net [$output getName]]
         }
     }
     puts "Split slew buffers: $copies copies"
 }
-set ::clock_tree_built 1
-foreach mode {func shift} {
+
+# REPAIR
+# Setup repair sizes cells, swaps pins and changes threshold only: buffer
+# removal crashed in its slew estimate, and rebuffering stopped with
+# RSZ-0074 on a net whose global route missed pins (r06). Slew repair
+# keeps a 20% margin, since r06's sign-off found 121 pins over the 320 ps
+# limit at SS where the flow's estimate found 28, and r07's still found 12
+# with a 10% margin. Setup is repaired in func and capture, hold in every
+# mode with FF loaded, shift last, where both trees hang on scan_clk.
+# Each mode reads the SPEF again after its constraints, which also resets
+# the nets changed so far, so those are estimated again from placement.
+# The SPEF then names pins that the repair has moved to other nets.
+foreach mode {func capture shift} {
     read_sdc sdc/$mode.sdc
     set_propagated_clock [all_clocks]
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
-    timing_summary "Routed timing before the ECO, $mode mode"
+    suppress_message STA 1651
+    foreach net [changed_nets] {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    timing_summary "Timing before the repair in $mode mode"
     if {$mode eq "func"} {
         repair_design -slew_margin 20 -max_utilization $route_max_utilization
         split_slew_buffers $eco_split_loads
         repair_design -slew_margin 20 -max_utilization $route_max_utilization
+    }
+    if {$mode ne "shift"} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
             -skip_buffer_removal -skip_buffering -skip_gate_cloning \
             -max_utilization $route_max_utilization
     }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $route_max_utilization
-    timing_summary "Estimated timing after the ECO's repair, $mode mode"
+    timing_summary "Estimated timing after the repair in $mode mode"
 }
 
-set changed 0
+# LEGALIZATION
+# Every cell whose layout is unchanged is locked, so only new and resized
+# cells move.
+set added 0
+set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $places $name] ne [place_of $inst]} {
+        incr resized
+    } else {
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} { incr swapped }
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 }
-puts "ECO: $changed new or resized cells"
+puts "ECO: $added new cells, $resized resized, $swapped threshold swaps in place"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+check_placement
 
-# ROUTE AGAIN
-# Every signal net loses its wires and is routed from new global routes.
-# Keeping the wires of unchanged nets against new guides left 492 nets
-# open in the detailed router, which then crashed (r07).
-global_route -congestion_iterations $congestion_iterations
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# CHANGED NETS
+proc remove_wires {nets} {
+    set removed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    return $removed
 }
-detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
+set changed [changed_nets]
+set removed [remove_wires $changed]
+puts "ECO: [llength $changed] nets routed again, $removed of them lose their wires"
+global_route -end_incremental
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a net that the ECO did
+# not touch, whose access point moved with a neighbour. That net loses its
+# wires too and the route is run again.
+for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set stranded {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend stranded [$iterm getNet] }
+    }
+    set removed [remove_wires [lsort -unique $stranded]]
+    if {$message ne "DRT-1231" || $removed == 0 || $round == $eco_route_rounds} {
+        error "ECO: detailed route stopped with $message in round $round"
+    }
+    puts "ECO: round $round stopped with DRT-1231, $removed more nets lose their wires"
+}
+puts "ECO: detailed route ended with [drt::detailed_route_num_drvs] violations"
 global_connect
 
 write_db $::env(FLOW_OUTPUT_ODB)

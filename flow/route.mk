@@ -75,9 +75,13 @@ ECO_ODB := $(BUILD)/route/$(TOP).eco.odb
 eco: $(ECO_ODB)
 
 $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
-	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED)
+	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl flow/eco_extract.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED ECO)
 
+# The routed database is extracted in a session of its own, whose
+# database is not kept.
 $(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
+	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef \
+	  $(RUN_OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
 	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
 	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 

@@ -104,3 +104,7 @@ set fill_cells {}
 foreach flavour $vt_flavours {
     lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+# Detailed routes of the ECO, each after a DRT-1231 stop.
+set eco_route_rounds 8
