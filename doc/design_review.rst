@@ -4,8 +4,9 @@ Staysail-AWB design review
 The plan was reviewed from the requirements and the plan alone. Each finding
 of the first two reviews was shown on a concrete case and the plan was then
 fixed. Findings 1 to 14 come from the review of the first plan, findings 15 to
-19 from a second review of the revised plan, and findings 20 to 29 from a
-review of its clocking section (at the end). The fixes are part of the
+19 from a second review of the revised plan, findings 20 to 29 from a
+review of its clocking section, and findings 30 to 34 from a review of the
+changed floorplan section (at the end). The fixes are part of the
 specification in doc/plan.rst and doc/interface.rst.
 
 The last column names the test or run that covers each case and its result.
@@ -322,3 +323,46 @@ covers each on r09.
        Shift-mode hold covers every link between leaves. The tester rule is
        in doc/integration.rst.
      - Not covered by a run of its own: the at-speed shift state rests on the select argument, and the controller bench does not change ``scan_en`` while ``scan_clk`` is high. Listed as open.
+   * - 30
+     - The region's size was not stated, and at the plan's 1,050 cells a
+       slot the CAM alone would not fit beside the retire unit and the
+       pending lanes in 308.45 um.
+     - minor
+     - The per-slot figure is about 550 cells (56,441 at 32 slots, 54,235 at
+       28). The flow sizes the region from the synthesized area of its
+       units at 65% after growth.
+     - r10's floorplan: region 87.0 x 61.7 um at x 88.2, and the floorplan
+       check passes on the global-routed database of the same flow (54.4%
+       utilization). Not yet checked on a final database.
+   * - 31
+     - The window check and answered-bit set between R0 and R1 reach the
+       retire unit east of PT2 and PT3 and back, with no budget of their
+       own.
+     - major
+     - Not changed in the RTL. The placement keeps the ingress and the
+       matcher at the region's east side, and the path is timed.
+     - r10's routed database: the path from ``r0_seq`` to
+       ``answered_ring`` was among the worst core paths at global route and
+       setup at SS reads +10.3 ps on the routed database. Not yet covered by
+       a sign-off run.
+   * - 32
+     - The fixed outline is 85 um2 smaller than the plan's formula gives.
+     - minor
+     - The outline is locked. Utilization is measured on each run by the
+       floorplan check.
+     - Floorplan check on the global-routed database of the r10 flow:
+       54.4%. Not yet measured on a final database.
+   * - 33
+     - The spine distance used 290 um where the fixed outline gives about
+       306 um.
+     - minor
+     - The plan now uses 306 um (about 92 ps). The stage breakdown on the
+       routed database stands for the estimate.
+     - ``make clock-stages`` on r09 (runs/r09_signoff.rst). Not run on r10.
+   * - 34
+     - The drawing put the host writer's output stage under the merge
+       lanes, which the text places flush with the south edge.
+     - minor
+     - The drawing now shows the output flops beside the flush lanes.
+     - The floorplan check's macro and pin items pass on r10's flow at
+       global route.
