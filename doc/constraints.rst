@@ -46,7 +46,7 @@ Exceptions in the constraints
 
 No exception lies inside one clock. Every ``set_max_delay`` either joins two
 different clocks or has an unclocked port at one end, since the port has no
-input or output delay in that mode. We checked this on the r08 database by
+input or output delay in that mode. This was checked on the r08 database by
 listing, in each mode, every endpoint whose path from a clock to the same
 clock carries a path delay exception. There were none, so no exception needs
 a proof of a multicycle or false path within a domain.

@@ -405,7 +405,7 @@ N+3, which closes the new line.
 Note that the retire unit asks from a registered head view, which shows a
 drained tag as written one cycle after its state bit is set. Its last stale
 request can therefore come two cycles after ``drained_valid``, one cycle later
-than in the model. We also ran the case on a copy of the RTL in which the CAM
+than in the model. The case was also run on a copy of the RTL in which the CAM
 frees a slot at the edge where ``drained_valid`` marks its tags written. Pass
 0 still failed in the same way, with line 0e88040006b in 2 writes: the
 lookup one cycle later took the slot, and the request that followed closed

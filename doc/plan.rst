@@ -562,15 +562,20 @@ it. The port registers of each domain are leaves at the same depth, because
 sign-off times port budgets from the mean clock arrival at those registers.
 
 The core and host spines are binary trees of three levels along the block,
-with eight taps at equal electrical depth. Below each tap the tree builder
-clusters the registers into leaves of at most 20 within 40 um and builds the
-levels above them. Clock gates are handled by script:
+with eight taps at equal electrical depth. Below each tap a script groups
+the registers into leaves of at most 20 within 40 um, each behind a leaf
+buffer at its centre, and the tree builder clusters nothing: it builds the
+levels above the leaf buffers and the clock gates alike, so a gated
+register hangs at the same depth as the others. Clock gates are handled by
+script:
 
 * Every clock gate drives its registers directly. A gate whose registers
   number more than 20, spread over a box of more than 40 um half
   perimeter, or lie on both sides of a macro is cloned, one copy for each
   group, so a gated register is never more than one gate below the tree.
-* Each register file's clock pin gets a copy of the nearest leaf buffer.
+* Each register file's clock pin gets a buffer of its own, fed one level
+  above the nearest leaf buffer of its domain, since the pin loads like a
+  whole leaf.
 * Leaves that arrive more than 40 ps before the domain's latest leaf get
   balance chains, sized for their loads, up to 20 ps short of it.
 

@@ -138,9 +138,10 @@ proc split_slew_buffers {limit} {
 # Setup repair sizes cells, swaps pins and changes threshold only: buffer
 # removal crashed in its slew estimate, and rebuffering stopped with
 # RSZ-0074 on a net whose global route missed pins (r06). Slew repair
-# keeps a 20% margin, since r06's sign-off found 121 pins over the 320 ps
-# limit at SS where the flow's estimate found 28, and r07's still found 12
-# with a 10% margin. Setup is repaired in func and capture, hold in every
+# keeps the margin of the ECO section: the SPEF now carries the vias'
+# resistance, whose absence made the extracted slews optimistic (r10: 22
+# pins over 288 ps where sign-off found 44 over 320 ps). Setup is
+# repaired in func and capture, hold in every
 # mode with FF loaded, shift last, where both trees hang on scan_clk.
 # Each mode reads the SPEF again after its constraints, which also resets
 # the nets changed so far, so those are estimated again from placement.
@@ -157,9 +158,9 @@ foreach mode {func capture shift} {
     }
     timing_summary "Timing before the repair in $mode mode"
     if {$mode eq "func"} {
-        repair_design -slew_margin 20 -max_utilization $route_max_utilization
+        repair_design -slew_margin $eco_slew_margin -max_utilization $route_max_utilization
         split_slew_buffers $eco_split_loads
-        repair_design -slew_margin 20 -max_utilization $route_max_utilization
+        repair_design -slew_margin $eco_slew_margin -max_utilization $route_max_utilization
     }
     if {$mode ne "shift"} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
@@ -236,7 +237,33 @@ for {set round 1} {1} {incr round} {
     }
     puts "ECO: round $round stopped with DRT-1231, $removed more nets lose their wires"
 }
-puts "ECO: detailed route ended with [drt::detailed_route_num_drvs] violations"
+set violations [drt::detailed_route_num_drvs]
+puts "ECO: detailed route ended with $violations violations"
+
+# FULL DETAILED ROUTE FROM THE KEPT GUIDES
+# On r10's routed database the incremental route stalls: from the fourth
+# iteration on, the count stays the same to the last (1,428 violations with
+# the ECO of 63a2aec, 1,136 with this one), and about three quarters of the
+# markers lie more than 1.5 um from any new or changed cell. Routing the
+# nets of every marker again from new incremental guides gave 1,136 again,
+# twice. Where violations remain, every signal wire is therefore
+# destroyed and the detailed router routes the whole block again from the
+# guides: the original global route's for the nets that the ECO did not
+# change, and the incremental global route's for those that it did. This
+# throws away the routes that met timing before the ECO, so the run record
+# states it whenever it happens.
+if {$violations > 0} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { lappend signal_nets $net }
+    }
+    set removed [remove_wires $signal_nets]
+    puts "ECO: full detailed route from the kept guides, $removed nets lose their wires"
+    detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "ECO: full detailed route ended with $violations violations"
+    if {$violations > 0} { error "ECO: $violations routing violations after the full detailed route" }
+}
 global_connect
 
 write_db $::env(FLOW_OUTPUT_ODB)

@@ -20,6 +20,7 @@ write_def $::env(FLOW_OUTPUT_DEF)
 write_verilog $::env(FLOW_OUTPUT_NETLIST)
 
 # EXTRACTION
+source flow/via_rc.tcl
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_OUTPUT_SPEF)

@@ -75,7 +75,7 @@ ECO_ODB := $(BUILD)/route/$(TOP).eco.odb
 eco: $(ECO_ODB)
 
 $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
-	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl flow/eco_extract.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED ECO)
+	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl flow/eco_extract.tcl flow/via_rc.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED ECO)
 
 # The routed database is extracted in a session of its own, whose
 # database is not kept.
@@ -92,7 +92,7 @@ ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTED_ODB))
 
 $(FINAL_DIR)/finish.sha1: $(FINISH_INPUT) FORCE
-	$(call route_stamp,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SESSION),FINISH)
+	$(call route_stamp,$(FINISH_INPUT) flow/finish.tcl flow/via_rc.tcl $(ROUTE_SESSION),FINISH)
 
 $(FINAL_ODB): $(FINAL_DIR)/finish.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(FINISH_INPUT) FLOW_OUTPUT_ODB=$@ FLOW_OUTPUT_DEF=$(@D)/$(TOP).def \

@@ -108,3 +108,6 @@ foreach flavour $vt_flavours {
 # ECO
 # Detailed routes of the ECO, each after a DRT-1231 stop.
 set eco_route_rounds 8
+# Slew repair in the ECO reads the extracted wires of the routed database,
+# so its margin covers only the nets that the ECO itself changes.
+set eco_slew_margin 10

@@ -8,7 +8,7 @@ holds its slot for a round trip through the line queue, the host channel and
 the drain queue, and the ``resp_ready`` reservation keeps up to six slots
 free for responses in R0 to R3.
 
-We ran the bench (all twelve runs) at 24 and 28 slots:
+The bench (all twelve runs) was run at 24 and 28 slots:
 
 ============  ===========================  ===============  ===========
 OPEN_LINES    scatter_writes_per_khost     resp_per_kcycle  bench
