@@ -212,58 +212,10 @@ set removed [remove_wires $changed]
 puts "ECO: [llength $changed] nets routed again, $removed of them lose their wires"
 global_route -end_incremental
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of a net that the ECO did
-# not touch, whose access point moved with a neighbour. That net loses its
-# wires too and the route is run again.
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set stranded {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend stranded [$iterm getNet] }
-    }
-    set removed [remove_wires [lsort -unique $stranded]]
-    if {$message ne "DRT-1231" || $removed == 0 || $round == $eco_route_rounds} {
-        error "ECO: detailed route stopped with $message in round $round"
-    }
-    puts "ECO: round $round stopped with DRT-1231, $removed more nets lose their wires"
-}
-set violations [drt::detailed_route_num_drvs]
-puts "ECO: detailed route ended with $violations violations"
-
-# FULL DETAILED ROUTE FROM THE KEPT GUIDES
-# On r10's routed database the incremental route stalls: from the fourth
-# iteration on, the count stays the same to the last (1,428 violations with
-# the ECO of 63a2aec, 1,136 with this one), and about three quarters of the
-# markers lie more than 1.5 um from any new or changed cell. Routing the
-# nets of every marker again from new incremental guides gave 1,136 again,
-# twice. Where violations remain, every signal wire is therefore
-# destroyed and the detailed router routes the whole block again from the
-# guides: the original global route's for the nets that the ECO did not
-# change, and the incremental global route's for those that it did. This
-# throws away the routes that met timing before the ECO, so the run record
-# states it whenever it happens.
-if {$violations > 0} {
-    set signal_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { lappend signal_nets $net }
-    }
-    set removed [remove_wires $signal_nets]
-    puts "ECO: full detailed route from the kept guides, $removed nets lose their wires"
-    detailed_route -output_drc $::env(FLOW_DRC_REPORT) -droute_end_iter $route_end_iteration -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    puts "ECO: full detailed route ended with $violations violations"
-    if {$violations > 0} { error "ECO: $violations routing violations after the full detailed route" }
-}
+# The detailed route runs in sessions of its own (flow/eco_route.tcl). In
+# one session, a detailed route after an earlier one that had stopped with
+# DRT-1231 stalled at a fixed count of violations, and a route from the
+# kept guides in that session ended with the same count, while the same
+# routes in fresh sessions ended clean (r11).
 global_connect
-
 write_db $::env(FLOW_OUTPUT_ODB)

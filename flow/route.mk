@@ -75,15 +75,38 @@ ECO_ODB := $(BUILD)/route/$(TOP).eco.odb
 eco: $(ECO_ODB)
 
 $(BUILD)/route/eco.sha1: $(ROUTED_ODB) FORCE
-	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl flow/eco_extract.tcl flow/via_rc.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED ECO)
+	$(call route_stamp,$(ROUTED_ODB) flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/via_rc.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL DETAILED ECO)
 
 # The routed database is extracted in a session of its own, whose
-# database is not kept.
+# database is not kept. The repair writes the edited database, and each
+# detailed route runs in a session of its own on a working copy of it:
+# again after a DRT-1231 stop (status 3), and in full from the kept guides
+# when the incremental route leaves violations (status 4), at most
+# $(ECO_ROUTE_SESSIONS) sessions in all.
+ECO_ROUTE_SESSIONS := 8
 $(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef \
 	  $(RUN_OPENROAD) -log $(@D)/eco_extract.log flow/eco_extract.tcl
-	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$@ FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+	FLOW_INPUT_ODB=$(ROUTED_ODB) FLOW_OUTPUT_ODB=$(@D)/$(TOP).eco_edit.odb FLOW_CORNERS="SS TT FF" FLOW_ECO_SPEF=$(@D)/$(TOP).eco.spef \
 	  $(RUN_OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	rm -f $(@D)/eco_route.*.log
+	cp $(@D)/$(TOP).eco_edit.odb $(@D)/$(TOP).eco_work.odb
+	@route=incremental; session=0; \
+	while :; do \
+	  session=$$((session + 1)); \
+	  if [ $$session -gt $(ECO_ROUTE_SESSIONS) ]; then echo "ECO: no clean route in $(ECO_ROUTE_SESSIONS) sessions"; exit 1; fi; \
+	  echo "ECO route session $$session: $$route"; \
+	  FLOW_INPUT_ODB=$(@D)/$(TOP).eco_work.odb FLOW_OUTPUT_ODB=$@ FLOW_ECO_ROUTE=$$route FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+	    $(RUN_OPENROAD) -log $(@D)/eco_route.$$session.log flow/eco_route.tcl > /dev/null; \
+	  status=$$?; \
+	  case $$status in \
+	    0) break ;; \
+	    3) ;; \
+	    4) if [ $$route = full ]; then exit 1; fi; route=full; cp $(@D)/$(TOP).eco_edit.odb $(@D)/$(TOP).eco_work.odb ;; \
+	    *) echo "ECO: route session $$session failed with status $$status"; rm -f $@; exit 1 ;; \
+	  esac; \
+	done; \
+	grep -h '^ECO:' $(@D)/eco_route.*.log
 
 # FILL, FINAL DATABASE AND EXTRACTION
 # The final database takes the ECO's result; ECO=0 finishes the routed
