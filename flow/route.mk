@@ -97,8 +97,8 @@ $(ECO_ODB): $(BUILD)/route/eco.sha1 | $(LIB_STAMP)
 	  if [ $$session -gt $(ECO_ROUTE_SESSIONS) ]; then echo "ECO: no clean route in $(ECO_ROUTE_SESSIONS) sessions"; exit 1; fi; \
 	  echo "ECO route session $$session: $$route"; \
 	  FLOW_INPUT_ODB=$(@D)/$(TOP).eco_work.odb FLOW_OUTPUT_ODB=$@ FLOW_ECO_ROUTE=$$route FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
-	    $(RUN_OPENROAD) -log $(@D)/eco_route.$$session.log flow/eco_route.tcl > /dev/null; \
-	  status=$$?; \
+	    $(RUN_OPENROAD) -log $(@D)/eco_route.$$session.log flow/eco_route.tcl > /dev/null \
+	    && status=0 || status=$$?; \
 	  case $$status in \
 	    0) break ;; \
 	    3) ;; \
