@@ -19,6 +19,7 @@ r07    304a0c4  28           final, ECO      -7.4 (SS, all)     -13.7      -3   
 r08    8b2e3dc  28           make signoff    +0.3 (SS, all)     0          +1.6  0         0      10,195 fin  57,416
 r09    b5e5acc  28           make signoff    -67.5 (SS, all)    -219.9     -3.9  0         0      10,433 fin  59,587
 r10    3d8d3e3  28           detailed route  +10.3 (SS, all)    0          -3.8  0         0      .           .
+r11    a92e039  28           make signoff    +15.1 (SS, all)    0          +4.7  0         0      10,111 fin  55,053
 =====  =======  ===========  ==============  =================  =========  ====  ========  =====  ==========  =======
 
 A dot means the stage that gives the figure was not reached. Area is the
@@ -37,7 +38,9 @@ Records: ``r01_trial.rst``, ``r02_open_lines.rst``, ``r03_placed.rst``,
 ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst`` (the run of
 release 1.0, commit 360fa3f, with the clock tree attempts on r08's
 placement), ``r10_route.rst`` (a clean checkout through detailed route, the
-reproducibility check and the incremental ECO). The estimate against
+reproducibility check and the incremental ECO), ``r11_signoff.rst`` (the
+run of release 1.1: a clean checkout of 2ee906d through detailed route,
+the ECO and sign-off at a92e039, SIGNOFF PASS). The estimate against
 extraction on r09 is in ``r09_correlation.rst``, and the controller
 simulation of r09's final netlist in ``occ_final.rst``. Timing reports of r08 and r09 are
 in ``r08_reports.rst`` and ``r09_reports.rst``, the controller simulation
