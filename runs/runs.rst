@@ -20,6 +20,7 @@ r08    8b2e3dc  28           make signoff    +0.3 (SS, all)     0          +1.6 
 r09    b5e5acc  28           make signoff    -67.5 (SS, all)    -219.9     -3.9  0         0      10,433 fin  59,587
 r10    3d8d3e3  28           detailed route  +10.3 (SS, all)    0          -3.8  0         0      .           .
 r11    a92e039  28           make signoff    +15.1 (SS, all)    0          +4.7  0         0      10,111 fin  55,053
+r12    69ce441  28           make signoff    +15.1 (SS, all)    0          +4.7  0         0      10,111 fin  55,053
 =====  =======  ===========  ==============  =================  =========  ====  ========  =====  ==========  =======
 
 A dot means the stage that gives the figure was not reached. Area is the
@@ -40,7 +41,10 @@ release 1.0, commit 360fa3f, with the clock tree attempts on r08's
 placement), ``r10_route.rst`` (a clean checkout through detailed route, the
 reproducibility check and the incremental ECO), ``r11_signoff.rst`` (the
 run of release 1.1: a clean checkout of 2ee906d through detailed route,
-the ECO and sign-off at a92e039, SIGNOFF PASS). The estimate against
+the ECO and sign-off at a92e039, SIGNOFF PASS), ``r12_signoff.rst`` (the
+release 1.1 commit 69ce441 built by one ``make signoff`` from a clean
+checkout, SIGNOFF PASS, with its correlation tables, hold-buffer classes,
+timing reports and clock stage breakdown). The estimate against
 extraction on r09 is in ``r09_correlation.rst``, and the controller
 simulation of r09's final netlist in ``occ_final.rst``. Timing reports of r08 and r09 are
 in ``r08_reports.rst`` and ``r09_reports.rst``, the controller simulation
