@@ -341,9 +341,12 @@ Second drc draw
 ---------------
 
 A second draw, ``signoff run --only drc --seed 23`` on r12's GDS with its
-own ``--out``, was started after the run and had not ended when this
-record was written, so its result is not recorded here. The draw that
-stands is r11's, ``--seed 11``, which passed on 52 other windows
-(runs/r11_signoff.rst); r11's database after the ECO gave the same
-sign-off figures and layout picture as r12's, but its GDS was not compared
-byte for byte with r12's.
+own ``--out``, run after the record's other parts::
+
+    PASS  drc          3 of 3 items passed, 979 s
+            note: the deck ran on 52 of the die's 256 windows; --seed draws others
+            note: 31341 markers lie in 15 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL staysail_awb (not signed off): 1 passed; not run: lock, ...
+
+(PARTIAL because ``--only`` runs one check.) The sign-off run's own draw ran on 52 windows as well and passed with 35,759
+such markers in 16 rules; r11's ``--seed 11`` draw passed too.
