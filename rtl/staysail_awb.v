@@ -123,9 +123,8 @@ module staysail_awb #(
   );
 
   // REGISTERED RESET COPIES
-  // The port handshake flops take the first copy, one cycle ahead of the
-  // rest of the domain, so that a transfer taken at the edge where reset
-  // arrives is still held by running logic.
+  // The domain's registers take the second copy. The port handshake flops
+  // take the port reset below.
   reg core_rst_port;
   reg core_rst;
   reg host_rst_port;
@@ -147,6 +146,15 @@ module staysail_awb #(
   always @(posedge fab_gclk) begin
     fab_rst <= ~fab_rst_sync_n;
   end
+
+  // PORT RESETS
+  // The synchronizer output asserts with the reset port, so the port flops
+  // act at the first edge of the reset, and a transfer taken at that edge
+  // is still held by running logic. The first copy keeps them in reset
+  // until one edge before the rest of the domain is released.
+  wire core_port_rst = core_rst_port | ~core_rst_sync_n;
+  wire host_port_rst = host_rst_port | ~host_rst_sync_n;
+  wire host_hard_port_rst = host_hard_rst_port | ~host_hard_rst_sync_n;
 
   // REGISTER OUTPUTS
   wire                 enable;
@@ -244,7 +252,7 @@ module staysail_awb #(
   awb_desc_ingress u_desc_ingress (
     .clk        (core_gclk),
     .rst        (core_rst),
-    .rst_port   (core_rst_port),
+    .rst_port   (core_port_rst),
     .enable     (enable),
     .desc_valid (desc_valid),
     .desc_data  (desc_data[49:3]),
@@ -290,7 +298,7 @@ module staysail_awb #(
   awb_resp_ingress #(.OPEN_LINES(OPEN_LINES)) u_resp_ingress (
     .clk        (core_gclk),
     .rst        (core_rst),
-    .rst_port   (core_rst_port),
+    .rst_port   (core_port_rst),
     .resp_valid (resp_valid),
     .resp_data  (resp_data[82:0]),
     .resp_ready (resp_ready),
@@ -455,8 +463,8 @@ module staysail_awb #(
   awb_host_writer #(.OPEN_LINES(OPEN_LINES)) u_host_writer (
     .clk           (host_gclk),
     .rst           (host_rst),
-    .rst_port      (host_rst_port),
-    .hard_rst_port (host_hard_rst_port),
+    .rst_port      (host_port_rst),
+    .hard_rst_port (host_hard_port_rst),
     .lq_valid      (lq_valid),
     .lq_data       (lq_rdata),
     .lq_pop        (lq_pop),
