@@ -107,12 +107,19 @@ a proof of a multicycle or false path within a domain.
      - the first and last flop of each chain
      - The chain ports have no budget and are idle in functional operation.
    * - shift
-     - ``set_max_delay 800`` from every data input, ``scan_en`` and
-       ``scan_trigger`` included, and to every output
-     - ports to and from the registers on ``scan_clk``, and ``scan_en`` and
+     - ``set_max_delay 800`` from every functional input and
+       ``scan_trigger``, and to every functional output
+     - ports to and from the registers on ``scan_clk``, and
        ``scan_trigger`` into the controllers' synchronizers
-     - The specification budgets no port in shift. The tester holds the
-       functional inputs while ``scan_clk`` pulses.
+     - The specification budgets no functional port in shift. The tester
+       holds the functional inputs while ``scan_clk`` pulses.
+   * - shift
+     - ``set_max_delay 800`` with ``set_false_path -hold`` from
+       ``scan_en`` to ``core_clk`` and ``host_clk``
+     - ``scan_en`` into the controllers' synchronizers
+     - These flops run on the functional clocks, which are unrelated to
+       ``scan_clk``. Every other path from ``scan_en`` is timed on
+       ``scan_clk`` from its input delay.
    * - capture
      - ``set_max_delay 800`` from the AHB inputs, ``scan_trigger`` and
        ``scan_in*``, and to the AHB outputs and ``scan_out*``

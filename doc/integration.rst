@@ -115,8 +115,26 @@ ports                             clock       outside delay  reference register 
 
 The minimum delay is 0 on every budgeted port. Inputs are driven by a
 BUFx4 of the kit, and outputs see 5 fF, 10 fF on the AHB outputs. The
-north and south budgets hold in capture mode too. The reset, test and chain
-ports have no budget and are bounded at 800 ps (doc/constraints.rst).
+north and south budgets hold in capture mode too. The reset and test ports
+have no budget and are bounded at 800 ps (doc/constraints.rst), and so are
+the chain ports outside shift.
+
+In shift, ``scan_in``, ``scan_en`` and ``scan_out`` are timed on
+``scan_clk`` at its pin, from the test controller's timing below, so setup
+and hold are checked at both ends of every chain at SS and FF.
+
+==============  =============================================================
+port            test controller
+==============  =============================================================
+``scan_in``,    changes from 0.5 to 1.5 ns after the falling edge of
+``scan_en``     ``scan_clk``, while ``scan_clk`` is low
+``scan_out``    strobed 1 ns before the rising edge, with a window of 0.5 ns
+                on either side
+==============  =============================================================
+
+A controller that launches ``scan_in`` from the rising edge instead would
+race the chain's own clock, which reaches the first flops 210 to 263 ps
+after the pin at FF.
 
 Resets
 ------

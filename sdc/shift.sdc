@@ -25,17 +25,37 @@ source sdc/ports.tcl
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n fab_rst_n}]
 
+# SCAN PORTS
+# The test controller's timing (Staysail-AWB integration, Test modes):
+# scan_in and scan_en change from 0.5 to 1.5 ns after the falling edge of
+# scan_clk at its pin, while scan_clk is low, and scan_out is strobed 1 ns
+# before the rising edge with a window of 0.5 ns on either side. Each delay
+# is the time outside the block (SDC: Basic Timing Path Constraints, path
+# constraints, items 2 and 3), so setup and hold are checked at both ends
+# of every chain, and on scan_en at every scan enable pin.
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay -clock scan_clk -clock_fall -max 1500 $scan_inputs
+set_input_delay -clock scan_clk -clock_fall -min 500 $scan_inputs
+set_output_delay -clock scan_clk -max 1500 $scan_outputs
+set_output_delay -clock scan_clk -min 500 $scan_outputs
+
+# scan_en also enters the controllers' synchronizers on the functional
+# clocks, unrelated to scan_clk, so that path is bounded like a crossing.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk host_clk}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {core_clk host_clk}]
+
 # PORTS WITHOUT A BUDGET
 # With no budget in this mode, every other port is bounded like a crossing,
-# scan_en and scan_trigger included on their way into the controllers'
-# synchronizers on the functional clocks.
+# scan_trigger included on its way into the controllers' synchronizers on
+# the functional clocks.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {
     desc_valid desc_data* resp_valid resp_data* host_wr_ready
     ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready
-    scan_en scan_trigger scan_in*
+    scan_trigger
 }]
 set_max_delay 800 -ignore_clock_latency -to [get_ports {
     desc_ready desc_tag_valid desc_tag* resp_ready
     host_wr_valid host_wr_addr* host_wr_data* host_wr_strb* host_wr_kind
-    ahb_hrdata* ahb_hreadyout ahb_hresp scan_out*
+    ahb_hrdata* ahb_hreadyout ahb_hresp
 }]

@@ -101,13 +101,20 @@ module scan_tb;
 
     // Leave the controllers a few functional cycles to settle their selects.
     #100;
+
+    // Tester timing: scan_in changes 1 ns after the falling edge, and
+    // scan_out is strobed 1 ns before the rising edge.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      #1.0;
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern(chain, cycle);
-      #(SCAN_HALF) scan_clk = 1'b1;
-      #(SCAN_HALF - 1.0) observed[cycle] = scan_out;
-      #1.0 scan_clk = 1'b0;
+      #(SCAN_HALF - 2.0);
+      if (cycle > 0)
+        observed[cycle - 1] = scan_out;
+      #1.0 scan_clk = 1'b1;
+      #(SCAN_HALF) scan_clk = 1'b0;
     end
+    #(SCAN_HALF - 1.0) observed[cycles - 1] = scan_out;
 
     // COMPARE
     // After edge k, scan_out shows the bit driven before edge k - length + 1.
