@@ -107,9 +107,13 @@ wire [OPEN_LINES-1:0] slot_closing;
 wire                  closing;
 wire [SLOT_BITS-1:0]  closing_slot;
 
+// The oldest line closes once half the slots are OPEN. The other half then
+// covers the round trip of a scattered line through the host writer and
+// the drain queue at one line per two host cycles, at every phase of the
+// two clocks.
 // A requested close goes to the lowest entry that asks and is not hit, and
 // only when the lookup closes nothing itself.
-assign reserve_close    = open_count > RESERVE_LIMIT;
+assign reserve_close    = open_count >= RESERVE_LIMIT;
 assign close_grant      = lowest(slot_request & ~slot_hit);
 assign any_grant        = |(slot_request & ~slot_hit);
 assign any_lookup_close = |slot_lookup_close;
