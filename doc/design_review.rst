@@ -198,7 +198,7 @@ those of ``make model``.
        reserve, so early closing sent each new line out as soon as it opened.
        Merging stopped and throughput stayed near half.
      - major
-     - Early closing only while more than ``OPEN_LINES/2`` lines are OPEN.
+     - Early closing only while ``OPEN_LINES/2`` or more lines are OPEN.
      - ``+test=host_stall``, which measures merging after the stall. Passed on RTL.
    * - 17
      - A late duplicate of a retired sequence arrived after its tag had been

@@ -149,17 +149,18 @@ reset             effect when asserted alone
 ``core_rst_n``    Resets the core and host domains. A host write already
                   presented stays valid until it is accepted.
 ``host_rst_n``    Resets the core and host domains. ``host_wr_valid``
-                  falls at the first host edge of the reset.
+                  falls at the first host edge of the reset, also when
+                  ``core_rst_n`` is asserted with it.
 ``fab_rst_n``     Resets only the AHB slave. The data path keeps running.
 ================  ========================================================
 
 The resets may be released in any order. Since either data-path reset
 resets both fast domains, the data path leaves reset when the later of
-``core_rst_n`` and ``host_rst_n`` rises, two edges of each domain's clock
-later. ``fab_rst_n`` is independent, and the slave leaves reset at the
-third ``fab_clk`` edge after it rises. Until 12 core cycles after the core
-domain has left reset, about 15 ns, every AHB access ends with ERROR and
-must be retried. Software then programs the rings and sets
+``core_rst_n`` and ``host_rst_n`` rises, at the fourth edge of each
+domain's clock. ``fab_rst_n`` is independent, and the slave leaves reset at
+the third ``fab_clk`` edge after it rises. Until 12 core cycles after the
+core domain has left reset, about 20 ns after the port rises, every AHB
+access ends with ERROR and must be retried. Software then programs the rings and sets
 ``CTRL.ENABLE`` before ``desc_ready`` rises. The full rules are in
 doc/interface.rst, under Resets.
 

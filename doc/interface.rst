@@ -102,10 +102,12 @@ descriptors were taken. The send engine issues the operation only after it
 has seen its tag.
 
 A ring holds at most 128 outstanding operations (sequence minus head below
-128). A descriptor for a full ring waits in the allocator until that ring
-retires a completion, and descriptors behind it wait too (head-of-line
-blocking). The ingress buffer holds two descriptors, so ``desc_ready`` falls
-at the latest two transfers after the allocator stops.
+128). A descriptor for a full ring waits at the head of the two-entry
+ingress buffer until that ring retires a completion, and descriptors behind
+it wait too (head-of-line blocking). At most two descriptors are therefore
+taken and not yet allocated, and ``desc_ready`` falls at the latest two
+transfers after the allocator stops. Descriptors already taken are still
+allocated while ``CTRL.ENABLE`` is 0.
 
 Response
 --------
@@ -123,7 +125,8 @@ bits         field
 A response is *live* when, in the cycle after it is taken, its sequence
 lies in its ring's outstanding window, that is ``(sequence - head) mod 2^16 < (tail - head) mod 2^16``, where
 head is the oldest sequence not yet retired and tail the next sequence to be
-allocated, and when no earlier response to that sequence has been taken.
+allocated, and when no earlier response to that sequence has been taken
+since the sequence entered the window.
 Every other response is dropped without any host write and counts in
 ``DROP_COUNT``.
 
@@ -146,10 +149,11 @@ response while ``CTRL.ENABLE`` = 0        handled as above; after a reset every 
                                           is outside the window and is dropped
 ========================================  ==================================================
 
-``resp_ready`` is high only while the free line slots outnumber the
-responses already inside the block, so a taken response reaches the merge
-buffer five core cycles after the edge that took it. The block sustains one
-response per core cycle while the host channel keeps up.
+A taken response always finds a line slot, and it reaches the merge buffer
+five core cycles after the edge that took it. With the host channel
+stalled, the block takes results for ``OPEN_LINES - 1`` distinct lines
+before ``resp_ready`` stays low. The block sustains one response per core
+cycle while the host channel keeps up.
 
 Result line writes
 ------------------
@@ -178,16 +182,19 @@ An open line is closed, and then written, only for one of these causes:
 * a result arrives for a word that it already holds;
 * it has been open for ``LINE_TIMEOUT`` core cycles;
 * it holds the result of the oldest unretired operation of a ring, and that
-  operation has waited ``RETIRE_WAIT`` core cycles since its result was
-  taken;
+  operation has waited ``RETIRE_WAIT`` core cycles since it became the
+  oldest unretired operation of its ring with its result taken;
 * ``CTRL.FLUSH`` is written;
-* more than ``OPEN_LINES/2`` lines are open, in which case the line that was
-  opened first is closed.
+* ``OPEN_LINES/2`` lines are open, in which case the line that was opened
+  first is closed.
 
-So while at most ``OPEN_LINES/2`` lines are open, results of one line that
-arrive within ``LINE_TIMEOUT`` and ``RETIRE_WAIT`` of its first result are
-merged into one write. Each time limit may be exceeded by up to 8 core
-cycles of pipeline delay, and none is ever cut short.
+So while fewer than ``OPEN_LINES/2`` lines are open, results of one line
+that arrive within ``LINE_TIMEOUT`` and ``RETIRE_WAIT`` of its first result
+are merged into one write. One line is closed per core cycle, a close made
+by a result first, otherwise the lowest slot that is due. Each time limit
+may therefore be exceeded by up to 8 core cycles of pipeline delay plus one
+core cycle for each other line closed before it, and none is ever cut
+short.
 
 Completion records
 ------------------
@@ -241,7 +248,11 @@ address  name             type  reset     meaning
 =======  ===============  ====  ========  =========================================
 0x000    CTRL             rw    0         bit 0 ENABLE: descriptors are taken;
                                           bit 1 FLUSH: write 1 to close every open
-                                          line (reads 0)
+                                          line (reads 0). The lines open when the
+                                          core executes the write are marked and
+                                          then closed one per core cycle, and a
+                                          marked line merges results until it is
+                                          closed
 0x004    STATUS           ro    .         bit 0 CORE_IN_RESET; bit 1 IDLE: no
                                           outstanding operation and every line
                                           slot free; bit 2 HELD_WRITE: a host
@@ -253,9 +264,12 @@ address  name             type  reset     meaning
                                           on an open line before asking for it
 0x010    RUN_HOLD         rw    64        bits 7:0, core cycles a short run is held
 0x014    DROP_COUNT       rw    0         bits 15:0, dropped responses,
-                                          saturating; any write clears it
+                                          saturating; any write clears it, and a
+                                          drop in the core cycle of that write
+                                          is counted
 0x018    ERROR_COUNT      rw    0         bits 15:0, error responses, saturating;
-                                          any write clears it
+                                          any write clears it, and an error in
+                                          the core cycle of that write is counted
 0x040    RING0_BASE_LO    rw    0         bits 31:10 of the queue base
 0x044    RING0_BASE_HI    rw    0         bits 15:0 are base bits 47:32
 0x048    RING0_SIZE       rw    7         bits 3:0, log2 of the queue size (7 to
@@ -269,13 +283,46 @@ size and the interval registers are set while ``CTRL.ENABLE`` is 0. A write
 has taken effect in the core domain when its data phase ends, so a read of
 the same register in the next access returns the new value.
 
+Latency
+-------
+
+The bounds below hold with the host channel always ready and nothing queued
+ahead.
+
+=================================  ===============================  ================================
+event                              bound                            counted from
+=================================  ===============================  ================================
+``desc_tag_valid`` with the tag    high after the next core edge    the transfer, with room in the
+                                                                    ring
+completion write with a record     14 core cycles                   the host edge that accepts the
+                                                                    record's last result line, with
+                                                                    the next sequence unanswered
+run of records held for            ``RUN_HOLD`` + 15 core cycles    the same edge, with the next
+``RUN_HOLD``                                                        sequence answered and its line
+                                                                    not yet written
+lines marked by ``CTRL.FLUSH``     one per core cycle, the first    the end of the write's data phase
+closed                             before the end
+``STATUS.IDLE`` reads 1            access addressed at or after     the host edge that accepts the
+                                   that edge                        last completion write
+=================================  ===============================  ================================
+
+``RUN_HOLD`` counts from the core cycle in which the ring's head is answered
+and written in the retire unit, 7 to 8 core cycles after the host edge that
+accepts its last result line. ``STATUS.IDLE`` covers outstanding operations
+and line slots only, so it can read 1 shortly before the last completion
+write is accepted.
+
 Resets
 ------
 
 Every reset input is asserted asynchronously and released synchronously
 inside the block. No port accepts a transfer while the logic behind it is in
 reset: ``desc_ready`` and ``resp_ready`` are low from the first core edge of
-a reset until the core domain has left it.
+a reset until the core domain has left it. A descriptor taken at that first
+edge may still be tagged at the next edge, and its operation is lost with
+the others. After ``core_rst_n`` or ``host_rst_n`` rises, each fast domain
+leaves reset at the fourth edge of its own clock, and the first response
+can be taken at the fifth core edge.
 
 =================  ==================================================================
 reset              effect
@@ -285,23 +332,28 @@ core_rst_n alone   Core and host domains are reset: outstanding operations, open
                    ``CTRL.ENABLE`` returns to 0. A host write already presented on
                    the channel stays valid, with its payload, until it is accepted;
                    then ``host_wr_valid`` stays low until the host domain leaves
-                   reset. AHB accesses during the reset end with ERROR and never
-                   wait; the fab side keeps running.
-host_rst_n alone   Core and host domains are reset as above. ``host_wr_valid`` falls
-                   at the first host edge of the reset.
-fab_rst_n alone    Only the AHB slave is reset. An access whose data phase is in
-                   progress when the reset asserts, and every access addressed while
-                   the slave is in reset, end with ERROR. The slave leaves reset at
-                   the third fab_clk edge after fab_rst_n rises. A write that ends
-                   with ERROR may or may not have taken effect. The data path keeps
-                   running.
+                   reset. AHB accesses during the reset end with ERROR after one
+                   wait state; the fab side keeps running.
+host_rst_n         Alone or with core_rst_n, core and host domains are reset as
+                   above. ``host_wr_valid`` falls at the first host edge of the
+                   reset.
+fab_rst_n alone    Only the AHB slave is reset. An access whose data phase ends by
+                   the second fab_clk edge after fab_rst_n falls ends normally and
+                   has taken effect. Every later one, and every access addressed
+                   while the slave is in reset, ends with ERROR. The slave leaves
+                   reset at the third fab_clk edge after fab_rst_n rises. An access
+                   addressed at that edge still ends with ERROR, and the first one
+                   served is addressed at the fourth. A write that ends with ERROR
+                   may or may not have taken effect. The data path keeps running.
 =================  ==================================================================
 
 A core or host reset, however short, is seen by the fab side, and an AHB
-access that meets it ends with ERROR. The fab side keeps seeing the reset
-until 12 core cycles after the core domain has left it and the request line
-is low, so accesses in about the first 15 ns after a reset also end with
-ERROR and software must retry them. The core executes a register access
+access that meets it ends with ERROR. An access that the core executed
+before the reset reached it may still end with OKAY, within four fab_clk
+cycles after the assertion, and the reset then undoes a write. The fab side
+keeps seeing the reset until 12 core cycles after the core domain has left
+it and the request line is low, so accesses in about the first 20 ns after
+the reset port rises also end with ERROR and software must retry them. The core executes a register access
 only if the request for it rises after the core left reset, so an access is
 never executed twice. ``STATUS.CORE_IN_RESET`` therefore always reads 0 in an
 access that completes with OKAY.
@@ -335,6 +387,7 @@ low while ``scan_en`` changes.
 Shifting loads arbitrary values into the registers, including state codes
 that functional operation never reaches (an idle AHB slave with
 ``ahb_hreadyout`` low, for example). After scan the state is undefined
-until every reset input has been asserted and released. The AHB slave's
-outputs take their reset values at the second ``fab_clk`` edge after
-``fab_rst_n`` falls.
+until every reset input has been asserted and released. When no access is
+addressed meanwhile, the AHB slave's outputs take their reset values by the
+fourth ``fab_clk`` edge after ``fab_rst_n`` falls, once any ERROR response
+under way has finished.

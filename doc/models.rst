@@ -94,6 +94,7 @@ stalls and bypasses:
 * ``resp_ready`` is set for the next cycle only when
   ``free_count >= inflight + 2``.
 * The oldest OPEN entry is closed while more than ``OPEN_LINES/2`` are OPEN.
+  The RTL closes it already at ``OPEN_LINES/2``, which only adds closes.
 * The retire unit asks for the head tag's slot after ``RETIRE_WAIT`` cycles
   and again every ``RETIRE_WAIT`` cycles.
 * One line per cycle is closed, a lookup close first, then the lowest slot
@@ -197,8 +198,9 @@ same word hit merged in place            a merge write lands outside its word
 
 The last case holds generally. The reservation needs two FREE slots with an
 empty pipeline, so the reserve close must leave at least two slots that are
-not OPEN, that is ``OPEN_LINES - OPEN_LINES/2 >= 2``. Below that only
-``LINE_TIMEOUT`` keeps the block going. Every size from 16 to 48 meets it.
+not OPEN, that is ``OPEN_LINES - OPEN_LINES/2 >= 2`` for the model's rule.
+Below that only ``LINE_TIMEOUT`` keeps the block going. The RTL's rule leaves
+one slot more, and every size from 16 to 48 meets it.
 
 Decisions
 ---------

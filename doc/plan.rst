@@ -179,7 +179,7 @@ A line is closed when:
 * the retire unit asks for it,
 * its age reaches ``LINE_TIMEOUT``,
 * a flush (``CTRL.FLUSH``) has marked it,
-* it is the oldest OPEN line while more than ``OPEN_LINES/2`` lines are OPEN.
+* it is the oldest OPEN line while ``OPEN_LINES/2`` or more lines are OPEN.
 
 At most one line enters the line queue per cycle. A close made by the lookup
 itself comes first. Otherwise the lowest slot among those asking is closed,
@@ -190,9 +190,12 @@ host domain can see the entry.
 Early closing keeps scattered traffic moving towards the host, and it is
 limited by the number of OPEN lines rather than by FREE slots. A host stall
 fills the CLOSED state, and a rule on FREE slots would go on closing each new
-line as soon as it opened, long after the stall. Early closing stops at
-``OPEN_LINES/2`` OPEN lines, so merging resumes when the host recovers. The
-port rule above keeps R3 supplied with slots in either case.
+line as soon as it opened, long after the stall. Early closing keeps fewer
+than ``OPEN_LINES/2`` lines OPEN, so merging resumes when the host recovers.
+The other half of the slots covers the round trip of a scattered line
+through the line queue, the host writer and the drain queue at one line per
+two host cycles, at every phase of the two clocks. The port rule above keeps
+R3 supplied with slots in either case.
 
 The retire request is what keeps the block free of deadlock. A ring head that
 is answered but not written waits for its line, and a half-full line of a
@@ -249,8 +252,10 @@ on this to hold a completion behind its lines.
 
 A reset from ``core_rst_n`` alone resets the host domain too, but a write that
 is already valid stays valid with its payload until it is accepted, as the
-channel requires. No new write is loaded during the reset. ``host_rst_n``
-clears ``host_wr_valid`` at the first host edge of its reset through
+channel requires. No new write is loaded from the first host edge of the
+reset, because the load is masked by the host synchronizer's output as well
+as by ``host_rst_port``. ``host_rst_n`` clears ``host_wr_valid`` at the
+first host edge of its reset, from the hard synchronizer's output ORed with
 ``host_hard_rst_port``.
 
 Registers
@@ -373,20 +378,24 @@ u_fab_reset_sync        fab_rst_n                 fab_rst
 ======================  ========================  ========================
 
 Either data-path reset port resets both fast domains at once. The assertion is
-asynchronous into each synchronizer and stays inside ``awb_reset_sync``, and
-each domain leaves reset on its clock, two edges after the port rises. The
-domain sees reset only through the registered copies, and its functional flops
-use synchronous reset from them. Each side of a crossing queue must be in
+asynchronous into each synchronizer, and its output reaches only the
+registered copies and the port flops. After the port rises, the output rises
+at the second edge of the domain's clock, the first copy falls at the third
+and the second copy at the fourth, where the domain leaves reset. The
+domain's functional flops use synchronous reset from the second copy. Each side of a crossing queue must be in
 reset before a pointer change caused by the other side's reset can pass its
 two synchronizer stages, so the queues restart empty on both sides. In test
 mode the synchronizer output is bypassed from the port.
 
 The port handshake flops ``desc_ready`` and ``resp_ready`` reset from the
-first copy, one cycle before the rest of the domain. A transfer taken at the
-edge where reset arrives is then held by logic that is still running, and is
-lost with the other outstanding work. ``host_wr_valid`` resets only from
-``host_hard_rst_port``, as described under `Host writer`_. Outstanding tags,
-open lines and programmed registers are lost.
+synchronizer output ORed with the first copy. The output asserts with the
+port, so both are low after the first edge of the reset, and the first copy
+keeps them low until one edge before the rest of the domain leaves reset. A
+transfer taken at that first edge is held by logic that is still running,
+and is lost with the other outstanding work. A descriptor taken there may
+still be tagged at the next edge. ``host_wr_valid`` resets in the same way
+from the hard synchronizer, as described under `Host writer`_. Outstanding
+tags, open lines and programmed registers are lost.
 
 After a core or host reset ``CTRL.ENABLE`` is 0 and ``desc_ready`` stays low
 until software has programmed the rings and set it. Software sets it only
@@ -402,13 +411,13 @@ slave leaves reset (three ``fab_clk`` edges after the pin rises), ends with a
 two-cycle ERROR. A master that is not reset with the slave therefore never
 takes a lost write for a finished one. A core or host reset during an AHB access ends that
 access with a two-cycle ERROR, and an access while the core is in reset ends
-with ERROR without waiting. The core's in-reset status is held from reset
+with ERROR after one wait state. The core's in-reset status is held from reset
 until the core has seen the request line low, so even a reset shorter than one
 ``fab_clk`` period is seen by the fab side, and the core executes only a
 request that rises after the core's reset ends. The status is held for 12
 core cycles after the reset ends and then until the request is low, which
-covers both synchronizer delays, so accesses in about the first 15 ns after a
-core or host reset also end with ERROR and must be retried.
+covers both synchronizer delays, so accesses in about the first 20 ns after a
+core or host reset port rises also end with ERROR and must be retried.
 
 Crossings
 ---------
@@ -706,10 +715,11 @@ The testbench prints two figures, which sign-off holds to their targets.
        warm-up.
    * - ``scatter_writes_per_khost``
      - 500
-     - Scatter run, one result per line. 1000 times the result line writes
-       (kind 0) over the host cycles between the first and the last such write
-       of a window of at least 2,000 host cycles. Completion writes are not
-       counted but must fit between the line writes.
+     - Scatter run, one result per line. 1000 times the intervals between
+       result line writes (kind 0), over the host cycles between the first and
+       the last such write of a window of at least 5,000 host cycles, so that
+       the beat of the two clocks (1,000 core cycles) falls inside. Completion
+       writes are not counted but must fit between the line writes.
 
 The first target rests on a pipeline that never stalls after R0 and on
 merging traffic keeping few slots busy. The second is the line read rate of
@@ -749,13 +759,14 @@ The dominant terms, counted from the register widths of the units, are:
 With scan flops, the 42-bit comparator of each slot and the muxes of the
 per-tag state, we expect 40,000 to 50,000 cells after synthesis.
 ``OPEN_LINES`` (16 to 48, planned 32) moves the size most, at about 550
-cells a slot (56,441 cells at 32 slots and 54,235 at 28). The retire unit (per-tag state for 512 tags, about 21,800 cells)
-and the CAM hold most of the block, so the first synthesis at 32 slots gave
-56,441 cells. At 24 slots the scattered run fell to 434 line writes per 1000
-host cycles, below the required 500, while 28 slots keep 500. We therefore
-set ``OPEN_LINES`` = 28, the value nearest 48,000 placed cells that keeps the
-throughput; it gives 54,235 synthesized and 53,127 placed cells (runs/r02 and
-r03, with the cell count per unit).
+cells a slot (56,441 cells at 32 slots and 54,235 at 28). The retire unit
+(per-tag state for 512 tags, about 21,800 cells) and the CAM hold most of
+the block, so the first synthesis at 32 slots gave 56,441 cells. At 24
+slots the scattered run fell to 434 line writes per 1000 host cycles, below
+the required 500. At 28 slots it holds 500 with the early close described
+under `Line slots`_. We therefore set ``OPEN_LINES`` = 28, the value nearest
+48,000 placed cells that keeps the throughput; it gives 54,235 synthesized
+and 53,127 placed cells (runs/r02 and r03, with the cell count per unit).
 
 The specification's 48,000 cells is an estimate made before the slot count
 was known. Since the scattered-write rate sets ``OPEN_LINES`` at 28, the

@@ -18,18 +18,25 @@ signal                 meaning
 core_gclk              core_clk through ``u_core_occ``
 host_gclk              host_clk through ``u_host_occ``
 fab_gclk               fab_clk or scan_clk through ``u_fab_clock_mux``
-core_rst_port          core reset, first registered copy (port handshake flops)
+core_rst_port          core reset, first registered copy
 core_rst               core reset, second registered copy (everything else)
+core_port_rst          ``core_rst_port`` or the synchronizer output (port
+                       handshake flops)
 host_rst_port          host reset from either reset port, first copy
 host_rst               host reset from either reset port, second copy
+host_port_rst          ``host_rst_port`` or the synchronizer output
 host_hard_rst_port     host reset from ``host_rst_n`` only, first copy
+host_hard_port_rst     ``host_hard_rst_port`` or the synchronizer output
 fab_rst                fab reset, registered copy
 =====================  ======================================================
 
 The core and host domain resets are asserted by ``core_rst_n`` or
 ``host_rst_n`` (``u_core_reset_sync`` and ``u_host_reset_sync`` take
 ``core_rst_n & host_rst_n``), ``u_host_hard_reset_sync`` takes
-``host_rst_n`` alone and ``u_fab_reset_sync`` takes ``fab_rst_n``.
+``host_rst_n`` alone and ``u_fab_reset_sync`` takes ``fab_rst_n``. The
+synchronizer outputs assert with the port, so the ``*_port_rst`` signals
+are high from the first edge of a reset. They fall at the third edge after
+the port rises, and the second copies at the fourth.
 
 Core pipeline
 -------------
@@ -58,7 +65,7 @@ Two-entry buffer with ``desc_ready`` from a flop.
 ===================  ===  =====  ==========================================
 port                 dir  width  meaning
 ===================  ===  =====  ==========================================
-clk, rst, rst_port   in   1      ``core_gclk``, ``core_rst``, ``core_rst_port``
+clk, rst, rst_port   in   1      ``core_gclk``, ``core_rst``, ``core_port_rst``
 enable               in   1      ``CTRL.ENABLE``
 desc_valid           in   1      port
 desc_data            in   47     ``desc_data[49:3]`` of the port
@@ -191,8 +198,8 @@ At most one line enters the line queue per cycle. A close made by the
 lookup comes first. Otherwise one OPEN entry that is not hit in this cycle
 is closed, lowest slot first, among those that ask for it: the retire unit's
 request, an age at or above ``LINE_TIMEOUT``, a flush mark (set on every OPEN
-entry by ``flush``), and the oldest OPEN entry while more than
-``OPEN_LINES/2`` entries are OPEN. A retire request for an entry that is not
+entry by ``flush``), and the oldest OPEN entry while ``OPEN_LINES/2`` or
+more entries are OPEN. A retire request for an entry that is not
 OPEN is dropped. The line queue entry is written one cycle after the close,
 so every merge write of the line is in the RAM before the entry becomes
 visible.
@@ -417,8 +424,8 @@ the slot goes into the drain queue. The output stage holds its write while
 port                 dir  width  meaning
 ===================  ===  =====  ==========================================
 clk                  in   1      ``host_gclk``
-rst, rst_port        in   1      ``host_rst``, ``host_rst_port``
-hard_rst_port        in   1      ``host_hard_rst_port``
+rst, rst_port        in   1      ``host_rst``, ``host_port_rst``
+hard_rst_port        in   1      ``host_hard_port_rst``
 lq_valid, lq_data    in   1,55
 lq_pop               out  1
 cq_valid, cq_data    in   1,75
@@ -540,7 +547,8 @@ Clock and test units
 ``rst``, ``d``, ``q``. ``awb_reset_sync``: ``clk``, ``rst_n_in``,
 ``test_mode``, ``rst_n_out`` (released two edges after ``rst_n_in`` rises,
 bypassed by the port in test mode). The domain's registered copies
-(``*_rst_port``, ``*_rst``) are flops in the top level.
+(``*_rst_port``, ``*_rst``) are flops in the top level, and the port resets
+(``*_port_rst``) are each a copy ORed with its synchronizer's output.
 
 ``awb_sram_128x64`` and ``awb_sram_64x64`` have the macro's pins (``wclk``,
 ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``, ``rclk``, ``ren_in``,
