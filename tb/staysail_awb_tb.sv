@@ -193,13 +193,15 @@ module staysail_awb_tb;
   int core_reset_edges = 0;                // core edges since the core side last entered reset
   int host_reset_edges = 0;
   int host_hard_edges = 0;                 // host edges since host_rst_n last fell
-  int hold_state = 0;                      // core-only reset: 0 unknown, 1 a write is held, 2 no write may be valid
+  int hold_state = 0;                      // core-only reset: 0 unknown, 1 a write is held, 2 no write may be valid, 3 a new one was seen
+  bit old_work_ended = 0;                  // no write of the work lost in the last reset may follow
 
   initial forever begin
     @(negedge core_side_reset_n);
     core_reset_edges = 0;
     host_reset_edges = 0;
     hold_state = 0;
+    old_work_ended = 0;
   end
 
   initial forever begin
@@ -477,7 +479,7 @@ module staysail_awb_tb;
     if (outputs_judged && $isunknown({desc_ready, resp_ready, desc_tag_valid})) begin
       fail("desc_ready, resp_ready or desc_tag_valid is unknown");
     end
-    if (rules_on && edges >= 2 && (!core_side_reset_n || edges <= 3)) begin
+    if (rules_on && edges >= 1 && (!core_side_reset_n || edges <= 3)) begin
       if (desc_ready) fail("desc_ready is high while the core domain is in reset");
       if (resp_ready) fail("resp_ready is high while the core domain is in reset");
     end
@@ -589,7 +591,7 @@ module staysail_awb_tb;
     bit [7:0] words;
     fire = host_checks_on && host_wr_valid && host_wr_ready;
     hard_window = host_hard_edges >= 1 && (!host_rst_n || host_hard_edges <= 3);
-    core_window = host_reset_edges >= 2 && (!core_side_reset_n || host_reset_edges <= 3);
+    core_window = host_reset_edges >= 1 && (!core_side_reset_n || host_reset_edges <= 3);
     if (host_checks_on) begin
       if ($isunknown(host_wr_valid)) fail("host_wr_valid is unknown");
       if (host_wr_valid && $isunknown({host_wr_kind, host_wr_addr, host_wr_strb})) fail("host write with unknown kind, address or strobes");
@@ -598,16 +600,27 @@ module staysail_awb_tb;
         else if (payload_changed()) fail("host write payload changed before the write was accepted");
       end
     end
-    if (rules_on && host_hard_edges >= 2 && (!host_rst_n || host_hard_edges <= 3) && host_wr_valid) begin
-      fail("host_wr_valid is high while host_rst_n resets the host domain");
+    if (rules_on && hard_window) begin
+      old_work_ended = 1;
+      if (host_wr_valid) fail("host_wr_valid is high while host_rst_n resets the host domain");
     end
+
+    // Only a write presented before the first host edge of the reset, and not accepted at that edge, may
+    // be valid in the reset.
     if (rules_on && core_window && !hard_window) begin
-      if (hold_state == 0) hold_state = host_wr_valid ? 1 : 2;
-      else if (hold_state == 2 && host_wr_valid) fail("a new host write appeared while the host domain is in reset");
+      if (hold_state == 0) hold_state = previous_valid && !previous_fire ? 1 : 2;
+      if (hold_state == 2) old_work_ended = 1;
+      if (hold_state == 2 && host_wr_valid) begin
+        fail("a new host write appeared while the host domain is in reset");
+        hold_state = 3;
+      end
     end
+
     if (fire) begin
+      if (old_work_ended && model.era_pending) fail("host write accepted between a reset and the first new descriptor, other than a write held through the reset");
       if (hold_state == 1) begin
         hold_state = 2;
+        old_work_ended = 1;
         held_writes++;
       end
       model.host_write(host_wr_addr, host_wr_data, host_wr_strb, host_wr_kind);
@@ -1375,8 +1388,12 @@ module staysail_awb_tb;
 
   // SCATTERED RESULTS
 
+  // The figure counts the intervals between result line writes, over at least 5,500 host cycles. The two
+  // clocks come back into phase every 1,000 core cycles, and the window spans that beat several times, so a
+  // write missed at the beat lowers the figure.
   task automatic test_scatter();
     longint figure;
+    real exact;
     watchdog_ns = 30000.0;
     start_block(4'd8, 4'd8, 4'd8, 4'd8);
     traffic_mode = TRAFFIC_SCATTERED;
@@ -1388,18 +1405,21 @@ module staysail_awb_tb;
     lines_last = -1;
     lines_count = 0;
     measure_lines = 1;
-    for (int cycle = 0; cycle < 6000 && lines_last - lines_first < 2000; cycle++) @(posedge host_clk);
+    for (int cycle = 0; cycle < 12000 && lines_last - lines_first < 5500; cycle++) @(posedge host_clk);
     measure_lines = 0;
-    if (lines_last - lines_first < 2000) begin
+    if (lines_last - lines_first < 5500) begin
       fail($sformatf("line write window spans only %0d host cycles", lines_last - lines_first));
       figure = 0;
+      exact = 0.0;
     end else begin
-      figure = 1000 * lines_count / (lines_last - lines_first);
+      figure = 1000 * (lines_count - 1) / (lines_last - lines_first);
+      exact = 1000.0 * real'(lines_count - 1) / real'(lines_last - lines_first);
     end
     $display("FIGURE scatter_writes_per_khost %0d", figure);
+    $display("result line writes per 1000 host cycles %0.3f (%0d writes, first to last over %0d host cycles)",
+             exact, lines_count, lines_last - lines_first);
     $display("completion writes %0d for %0d records, resp_ready low for %0d offered responses", model.record_writes, model.record_count, responses_refused);
     if (responses_refused == 0) fail("resp_ready never held back scattered responses, so slot flow control was not exercised");
-    if (figure < 500) fail($sformatf("%0d result line writes per 1000 host cycles, below 500", figure));
 
     // In-order results, one per line and far apart within each ring, with many tags of every ring allocated.
     // A tag marked written by the drain of another line would let its record leave before its own line.
@@ -1411,7 +1431,12 @@ module staysail_awb_tb;
     traffic_mode = TRAFFIC_SCATTERED;
     traffic_budget = 2048;
     transport_on = 1;
-    finish_test(4000);
+    drain(4000);
+    final_checks();
+
+    // The figure is judged last, because a failure ends the run and would cut the in-order case short.
+    if (figure < 500) fail($sformatf("%0d result line writes per 1000 host cycles, below 500", figure));
+    end_run();
   endtask
 
   // CLOCK CONTROLLERS IN SCAN
@@ -1879,6 +1904,111 @@ module staysail_awb_tb;
     set_intervals(intervals[0], intervals[1], intervals[2]);
   endtask
 
+  // Descriptors and responses are offered at every core edge, and the reset falls between edges E0 and E1,
+  // with both ports ready after E0. Each port may take one transfer at E1, and none after it while the core
+  // domain is in reset. A length below one core period is a pulse that ends before E1.
+  task automatic reset_at_ready_ports(int which, realtime length);
+    string name;
+    bit ready;
+    int backlog;
+    longint first_edge;
+    name = which == 0 ? "core_rst_n" : "host_rst_n";
+    if (length < core_period) name = {name, " pulse"};
+    backlog = response_backlog;
+    host_ready_permille = 1000;
+
+    // tagged operations waiting, so that a response is offered at every edge
+    transport_on = 0;
+    for (int cycle = 0; cycle < 2000 && issued.size() < 48; cycle++) @(posedge core_clk);
+    response_backlog = 0;
+    transport_on = 1;
+
+    // an edge after which both ports are ready with a transfer offered
+    ready = 0;
+    for (int cycle = 0; cycle < 400 && !ready; cycle++) begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      ready = desc_valid && desc_ready && resp_valid && resp_ready;
+    end
+    if (!ready) fail($sformatf("%s at ready ports: no core edge with both ports ready and offered a transfer", name));
+
+    // reset between E0 and E1
+    #(core_period * 0.1);
+    if (which == 0) core_rst_n = 1'b0;
+    else host_rst_n = 1'b0;
+    reset_happened();
+    consumer_on = 0;
+    first_edge = core_cycle + 1;
+    if (length < core_period) begin
+      #(length);
+      core_rst_n = 1'b1;
+      host_rst_n = 1'b1;
+      repeat (3) @(posedge core_clk);
+      #(core_period * 0.95);
+    end else begin
+      #(length);
+    end
+    if (descriptor_edge > first_edge) begin
+      fail($sformatf("%s at ready ports: a descriptor was taken at core edge %0d of the reset", name, descriptor_edge - first_edge + 1));
+    end
+    if (response_edge > first_edge) begin
+      fail($sformatf("%s at ready ports: a response was taken at core edge %0d of the reset", name, response_edge - first_edge + 1));
+    end
+    if (length >= core_period) release_reset(which);
+    recover_after_reset();
+    response_backlog = backlog;
+  endtask
+
+  // Line writes queue behind a stalled host, and core_rst_n falls between host edges H0 and H1, with
+  // host_wr_ready high for H1 alone. The presented write is taken at H1. The queued lines are lost, so no
+  // other write may follow, in the reset or after it.
+  task automatic accepted_at_reset_edge();
+    bit [15:0] seq [6];
+    int writes_before;
+    bit transport_was_on;
+    drain(2000);
+    transport_was_on = transport_on;
+    transport_on = 0;
+    host_ready_permille = 1000;
+    host_stalled = 1;
+    for (int line = 0; line < 6; line++) seq[line] = issue(2'(line % 4), fresh_line(line % 4));
+    wait_all_tagged();
+    for (int line = 0; line < 6; line++) respond(2'(line % 4), seq[line], 1'b0);
+    wait_injected();
+    run_core(10);
+    flush_lines();
+    for (int cycle = 0; cycle < 2000 && !host_wr_valid; cycle++) @(posedge host_clk);
+    if (!host_wr_valid) fail("no line write appeared while host_wr_ready was held low");
+    repeat (40) @(posedge host_clk);
+
+    // host_wr_ready high at H1 alone, core reset between H0 and H1
+    @(posedge host_clk);
+    #(HOST_PERIOD * 0.2);
+    host_stalled = 0;
+    @(posedge host_clk);
+    #(HOST_PERIOD * 0.2);
+    host_stalled = 1;
+    writes_before = host_writes[0] + host_writes[1];
+    core_rst_n = 1'b0;
+    reset_happened();
+    consumer_on = 0;
+    @(posedge host_clk);
+    #(HOST_PERIOD * 0.1);
+    if (host_writes[0] + host_writes[1] != writes_before + 1) fail("the write presented at the first host edge of a core reset was not accepted there");
+
+    // the host stays ready from the end of the reset
+    repeat (30) @(posedge host_clk);
+    release_reset(0);
+    host_stalled = 0;
+    repeat (400) @(posedge host_clk);
+    if (host_writes[0] + host_writes[1] != writes_before + 1) begin
+      fail($sformatf("%0d host writes accepted after the one taken at the first host edge of a core reset, expected none",
+                     host_writes[0] + host_writes[1] - writes_before - 1));
+    end
+    transport_on = transport_was_on;
+    recover_after_reset();
+  endtask
+
   task automatic test_core_reset();
     int held_before;
     watchdog_ns = 25000.0;
@@ -1895,6 +2025,11 @@ module staysail_awb_tb;
     // core reset alone in mid-traffic
     reset_in_traffic(0, 40.0);
     recover_after_reset();
+    host_ready_permille = 800;
+    run_core(600);
+
+    // core reset with both core ports busy
+    reset_at_ready_ports(0, 40.0);
     host_ready_permille = 800;
     run_core(600);
 
@@ -1916,6 +2051,7 @@ module staysail_awb_tb;
     host_ready_permille = 900;
     run_core(500);
     drain(4000);
+    accepted_at_reset_edge();
     held_record_case();
     finish_test(4000);
   endtask
@@ -1935,6 +2071,11 @@ module staysail_awb_tb;
     // host reset alone in mid-traffic
     reset_in_traffic(1, 40.0);
     recover_after_reset();
+    host_ready_permille = 850;
+    run_core(600);
+
+    // host reset with both core ports busy
+    reset_at_ready_ports(1, 40.0);
     host_ready_permille = 850;
     run_core(600);
 
@@ -2052,6 +2193,14 @@ module staysail_awb_tb;
     short_reset_during_write(0, LINE_TIMEOUT_ADDRESS, 32'd64);
     run_core(500);
     short_reset_during_write(1, RETIRE_WAIT_ADDRESS, 32'd32);
+    run_core(500);
+
+    // pulses that fall and rise between two core edges, with both core ports busy
+    reset_at_ready_ports(0, 0.6 * core_period);
+    host_ready_permille = 900;
+    run_core(500);
+    reset_at_ready_ports(1, 0.6 * core_period);
+    host_ready_permille = 900;
     run_core(500);
     finish_test(4000);
   endtask
