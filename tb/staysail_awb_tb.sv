@@ -54,6 +54,7 @@ module staysail_awb_tb;
   // OPEN_LINES of the design, which the reserve close and the slot cases follow
   localparam int LINE_SLOTS = 28;
   localparam int HALF_SLOTS = LINE_SLOTS / 2;
+  localparam int KEPT_OPEN = HALF_SLOTS - 1;     // most OPEN lines that no reserve close cuts
 
   // A single slave on the bus, so HREADY is its own HREADYOUT.
   assign ahb_hready = ahb_hreadyout;
@@ -2627,22 +2628,30 @@ module staysail_awb_tb;
     drain(3000);
   endtask
 
-  // HALF_SLOTS lines with three results each, spread over the line timeout of 255. With fillers closed by
-  // FLUSH and held by a stalled host, the lines go into the upper slots.
+  // One lone line, then KEPT_OPEN lines with three results each, spread over the line timeout of 255. The
+  // last of them makes HALF_SLOTS lines open, which closes the lone line early and leaves the others open
+  // until the timeout. With fillers closed by FLUSH and held by a stalled host, the lines go into the upper
+  // slots.
   task automatic timeout_pass(bit fillers);
-    bit [1:0]  ring [HALF_SLOTS];
-    bit [15:0] seq [HALF_SLOTS][3];
-    bit [41:0] line [HALF_SLOTS];
+    bit [1:0]  ring [KEPT_OPEN];
+    bit [15:0] seq [KEPT_OPEN][3];
+    bit [41:0] line [KEPT_OPEN];
     bit [15:0] filler [HALF_SLOTS];
+    bit [15:0] lone_seq;
+    bit [41:0] lone_line;
     bit [47:0] address;
     awb_operation first;
     awb_operation last;
+    awb_operation lone;
     real age;
     hold_ring_heads();
     if (fillers) begin
       for (int index = 0; index < HALF_SLOTS; index++) filler[index] = issue(2'(index % 4), fresh_line(index % 4));
     end
-    for (int index = 0; index < HALF_SLOTS; index++) begin
+    address = fresh_line(3);
+    lone_line = address[47:6];
+    lone_seq = issue(2'd3, address);
+    for (int index = 0; index < KEPT_OPEN; index++) begin
       ring[index] = 2'(index % 4);
       address = fresh_line(index % 4);
       line[index] = address[47:6];
@@ -2656,17 +2665,32 @@ module staysail_awb_tb;
       run_core(8);
       flush_lines();
     end
-    for (int index = 0; index < HALF_SLOTS; index++) respond(ring[index], seq[index][0], 1'b0);
+    respond(2'd3, lone_seq, 1'b0);
+    for (int index = 0; index < KEPT_OPEN; index++) respond(ring[index], seq[index][0], 1'b0);
     run_core(40);
     host_stalled = 0;
     wait_injected();
     for (int word = 1; word < 3; word++) begin
       run_core(30);
-      for (int index = 0; index < HALF_SLOTS; index++) respond(ring[index], seq[index][word], 1'b0);
+      for (int index = 0; index < KEPT_OPEN; index++) respond(ring[index], seq[index][word], 1'b0);
       wait_injected();
     end
-    for (int index = 0; index < HALF_SLOTS; index++) wait_written(ring[index], seq[index][2], 600);
-    for (int index = 0; index < HALF_SLOTS; index++) begin
+    for (int index = 0; index < KEPT_OPEN; index++) wait_written(ring[index], seq[index][2], 600);
+
+    // lone line closed early
+    lone = model.find(2'd3, lone_seq);
+    if (lone != null && lone.result_written) begin
+      age = core_cycles_between(lone.taken_time, lone.result_time);
+      if (age > 100.0) begin
+        fail($sformatf("line %011h, the first of HALF_SLOTS open lines, written %0.0f core cycles after its result, not closed early",
+                       lone_line, age));
+      end
+    end else begin
+      fail($sformatf("line %011h, the first of HALF_SLOTS open lines, not written", lone_line));
+    end
+
+    // the rest merged until the timeout
+    for (int index = 0; index < KEPT_OPEN; index++) begin
       first = model.find(ring[index], seq[index][0]);
       last = model.find(ring[index], seq[index][2]);
       if (first == null || last == null || !first.result_written) continue;
@@ -2726,131 +2750,137 @@ module staysail_awb_tb;
     end
   endfunction
 
-  // The lower slots are freed under two older lines in slots HALF_SLOTS-2 and HALF_SLOTS-1, so the line
-  // opened first sits above younger lines when one line too many opens.
+  // The lower slots are freed under two older lines in slots KEPT_OPEN-2 and KEPT_OPEN-1, so the line
+  // opened first sits above younger lines when HALF_SLOTS lines are open.
   task automatic reserve_close_low();
     awb_operation newest;
     awb_operation oldest;
     hold_ring_heads();
-    case_lines(0, HALF_SLOTS - 2, 8);
-    case_lines(HALF_SLOTS - 2, 2, 1);
-    case_lines(HALF_SLOTS, HALF_SLOTS + 3, 1);
+    case_lines(0, KEPT_OPEN - 2, 8);
+    case_lines(KEPT_OPEN - 2, 2, 1);
+    case_lines(KEPT_OPEN, KEPT_OPEN + 2, 1);
     wait_all_tagged();
-    for (int index = 0; index < HALF_SLOTS - 2; index++) case_respond(index, 0, 7);
-    case_respond(HALF_SLOTS - 2, 0, 1);
-    case_respond(HALF_SLOTS - 1, 0, 1);
+    for (int index = 0; index < KEPT_OPEN - 2; index++) case_respond(index, 0, 7);
+    case_respond(KEPT_OPEN - 2, 0, 1);
+    case_respond(KEPT_OPEN - 1, 0, 1);
     wait_injected();
     run_core(10);
-    for (int index = 0; index < HALF_SLOTS - 2; index++) case_respond(index, 7, 8);
-    wait_written(case_ring[HALF_SLOTS - 3], case_seq[HALF_SLOTS - 3] + 16'd7, 400);
+    for (int index = 0; index < KEPT_OPEN - 2; index++) case_respond(index, 7, 8);
+    wait_written(case_ring[KEPT_OPEN - 3], case_seq[KEPT_OPEN - 3] + 16'd7, 400);
     run_core(40);
     written_lines.delete();
-    for (int index = HALF_SLOTS; index < 2 * HALF_SLOTS - 1; index++) case_respond(index, 0, 1);
-    wait_answered(case_ring[2 * HALF_SLOTS - 2], case_seq[2 * HALF_SLOTS - 2]);
-    wait_written(case_ring[HALF_SLOTS - 2], case_seq[HALF_SLOTS - 2], 80);
-    newest = model.find(case_ring[2 * HALF_SLOTS - 2], case_seq[2 * HALF_SLOTS - 2]);
-    oldest = model.find(case_ring[HALF_SLOTS - 2], case_seq[HALF_SLOTS - 2]);
+    for (int index = KEPT_OPEN; index < 2 * KEPT_OPEN - 1; index++) case_respond(index, 0, 1);
+    wait_answered(case_ring[2 * KEPT_OPEN - 2], case_seq[2 * KEPT_OPEN - 2]);
+    wait_written(case_ring[KEPT_OPEN - 2], case_seq[KEPT_OPEN - 2], 80);
+    newest = model.find(case_ring[2 * KEPT_OPEN - 2], case_seq[2 * KEPT_OPEN - 2]);
+    oldest = model.find(case_ring[KEPT_OPEN - 2], case_seq[KEPT_OPEN - 2]);
     if (newest != null && oldest != null && oldest.result_written && core_cycles_between(newest.taken_time, oldest.result_time) > 60.0) begin
-      fail("the oldest line was written more than 60 core cycles after one line too many opened");
+      fail("the oldest line was written more than 60 core cycles after HALF_SLOTS lines were open");
     end
-    for (int index = 2 * HALF_SLOTS - 1; index < 2 * HALF_SLOTS + 2; index++) begin
+    for (int index = 2 * KEPT_OPEN - 1; index < 2 * KEPT_OPEN + 2; index++) begin
       case_respond(index, 0, 1);
-      wait_written(case_ring[index - HALF_SLOTS], case_seq[index - HALF_SLOTS], 80);
+      wait_written(case_ring[index - KEPT_OPEN], case_seq[index - KEPT_OPEN], 80);
     end
     run_core(40);
-    expect_written(HALF_SLOTS - 2, 2 * HALF_SLOTS + 2, '{HALF_SLOTS - 2, HALF_SLOTS - 1, HALF_SLOTS, HALF_SLOTS + 1},
+    expect_written(KEPT_OPEN - 2, 2 * KEPT_OPEN + 1, '{KEPT_OPEN - 2, KEPT_OPEN - 1, KEPT_OPEN, KEPT_OPEN + 1},
                    "reserve close with the oldest line above younger ones");
     release_ring_heads();
   endtask
 
-  // The oldest line sits in slot HALF_SLOTS-1 with the four slots under it free and the rest below closed and
-  // held, so that new lines reach far above it before one too many opens.
+  // The oldest line sits in slot KEPT_OPEN-1 with the four slots under it free and the rest below closed and
+  // held, so that new lines reach far above it before HALF_SLOTS lines are open.
   task automatic reserve_close_high();
     realtime released;
     awb_operation oldest;
     hold_ring_heads();
-    case_lines(0, HALF_SLOTS - 1, 8);
-    case_lines(HALF_SLOTS - 1, 1, 1);
-    case_lines(HALF_SLOTS, HALF_SLOTS + 1, 1);
+    case_lines(0, KEPT_OPEN - 1, 8);
+    case_lines(KEPT_OPEN - 1, 1, 1);
+    case_lines(KEPT_OPEN, KEPT_OPEN + 1, 1);
     wait_all_tagged();
-    for (int index = 0; index < HALF_SLOTS - 1; index++) case_respond(index, 0, 7);
-    case_respond(HALF_SLOTS - 1, 0, 1);
+    for (int index = 0; index < KEPT_OPEN - 1; index++) case_respond(index, 0, 7);
+    case_respond(KEPT_OPEN - 1, 0, 1);
     wait_injected();
     run_core(10);
-    for (int index = HALF_SLOTS - 5; index < HALF_SLOTS - 1; index++) case_respond(index, 7, 8);
-    wait_written(case_ring[HALF_SLOTS - 2], case_seq[HALF_SLOTS - 2] + 16'd7, 400);
+    for (int index = KEPT_OPEN - 5; index < KEPT_OPEN - 1; index++) case_respond(index, 7, 8);
+    wait_written(case_ring[KEPT_OPEN - 2], case_seq[KEPT_OPEN - 2] + 16'd7, 400);
     run_core(40);
     host_stalled = 1;
-    for (int index = 0; index < HALF_SLOTS - 5; index++) case_respond(index, 7, 8);
+    for (int index = 0; index < KEPT_OPEN - 5; index++) case_respond(index, 7, 8);
     wait_injected();
     run_core(10);
     written_lines.delete();
-    for (int index = HALF_SLOTS; index < 2 * HALF_SLOTS; index++) case_respond(index, 0, 1);
+    for (int index = KEPT_OPEN; index < 2 * KEPT_OPEN; index++) case_respond(index, 0, 1);
     wait_injected();
     run_core(30);
     host_stalled = 0;
     released = $realtime;
-    wait_written(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1], 100);
-    oldest = model.find(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1]);
+    wait_written(case_ring[KEPT_OPEN - 1], case_seq[KEPT_OPEN - 1], 100);
+    oldest = model.find(case_ring[KEPT_OPEN - 1], case_seq[KEPT_OPEN - 1]);
     if (oldest != null && oldest.result_written && core_cycles_between(released, oldest.result_time) > 60.0) begin
       fail("the oldest line was written more than 60 core cycles after the host went on");
     end
-    case_respond(2 * HALF_SLOTS, 0, 1);
-    wait_written(case_ring[HALF_SLOTS], case_seq[HALF_SLOTS], 80);
+    case_respond(2 * KEPT_OPEN, 0, 1);
+    wait_written(case_ring[KEPT_OPEN], case_seq[KEPT_OPEN], 80);
     run_core(40);
-    expect_written(HALF_SLOTS - 1, 2 * HALF_SLOTS, '{HALF_SLOTS - 1, HALF_SLOTS}, "reserve close with the oldest line below new ones");
+    expect_written(KEPT_OPEN - 1, 2 * KEPT_OPEN, '{KEPT_OPEN - 1, KEPT_OPEN}, "reserve close with the oldest line below new ones");
     release_ring_heads();
   endtask
 
-  // The oldest line sits in slot LINE_SLOTS-5 when one line too many opens in the top slot. Results for one
-  // address close a line and open the next one, which fills the slots from HALF_SLOTS-1 up to the oldest
-  // line. These closed lines drain while the lower ones stay closed and held, and new lines fill them and
-  // the four slots above. resp_ready keeps a slot in reserve during a burst, so the last two lines come
-  // after a pause, when two back to back responses may take the last two slots.
+  // The oldest line sits in slot LINE_SLOTS-5 when the line that makes HALF_SLOTS open takes the top slot.
+  // Results for one address close a line and open the next one, and FLUSH closes the last, so closed lines
+  // held by the stalled host fill every slot under the oldest line. The lowest of them drain, and new lines
+  // fill those slots and the four above. resp_ready keeps a slot in reserve during a burst, so the last two
+  // lines come after a pause, when two back to back responses may take the last two slots.
   task automatic reserve_close_top();
     realtime released;
     awb_operation oldest;
     bit [47:0] address;
     int chain;
-    chain = LINE_SLOTS - HALF_SLOTS - 3;
+    int drained;
+    chain = LINE_SLOTS - 5;
+    drained = KEPT_OPEN - 4;
     hold_ring_heads();
-    case_lines(0, HALF_SLOTS - 1, 8);
-    case_lines(HALF_SLOTS - 1, 1, 1);
-    address = {case_line[HALF_SLOTS - 1], 6'h0};
-    for (int index = 1; index < chain; index++) void'(issue(case_ring[HALF_SLOTS - 1], address));
-    case_lines(HALF_SLOTS, HALF_SLOTS + 1, 1);
+    case_lines(0, 1, 1);
+    address = {case_line[0], 6'h0};
+    for (int index = 1; index < chain; index++) void'(issue(case_ring[0], address));
+    case_lines(1, KEPT_OPEN + 2, 1);
     wait_all_tagged();
-    for (int index = 0; index < HALF_SLOTS - 1; index++) case_respond(index, 0, 7);
-    wait_injected();
+
+    // closed lines under the oldest one
     host_stalled = 1;
-    case_respond(HALF_SLOTS - 1, 0, chain);
-    for (int index = 0; index < HALF_SLOTS - 1; index++) case_respond(index, 7, 8);
+    case_respond(0, 0, chain);
+    wait_injected();
+    run_core(10);
+    flush_lines();
+    case_respond(1, 0, 1);
     wait_injected();
     run_core(20);
-    host_write_allowance = chain - 1;
+    host_write_allowance = drained;
     host_stalled = 0;
     for (int cycle = 0; cycle < 200 && !host_stalled; cycle++) @(posedge core_clk);
     run_core(30);
-    if (!host_stalled) fail("the host did not stop after the lines closed first");
+    if (!host_stalled) fail("the host did not stop after the lowest lines drained");
+
+    // new lines until HALF_SLOTS are open
     written_lines.delete();
-    for (int index = HALF_SLOTS; index < 2 * HALF_SLOTS - 2; index++) case_respond(index, 0, 1);
+    for (int index = 2; index < KEPT_OPEN; index++) case_respond(index, 0, 1);
     wait_injected();
     run_core(10);
-    case_respond(2 * HALF_SLOTS - 2, 0, 1);
-    case_respond(2 * HALF_SLOTS - 1, 0, 1);
+    case_respond(KEPT_OPEN, 0, 1);
+    case_respond(KEPT_OPEN + 1, 0, 1);
     wait_injected();
     run_core(30);
     host_stalled = 0;
     released = $realtime;
-    wait_written(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1] + 16'(chain - 1), 150);
-    oldest = model.find(case_ring[HALF_SLOTS - 1], case_seq[HALF_SLOTS - 1] + 16'(chain - 1));
+    wait_written(case_ring[1], case_seq[1], 150);
+    oldest = model.find(case_ring[1], case_seq[1]);
     if (oldest != null && oldest.result_written && core_cycles_between(released, oldest.result_time) > 80.0) begin
       fail("the oldest line was written more than 80 core cycles after the host went on");
     end
-    case_respond(2 * HALF_SLOTS, 0, 1);
-    wait_written(case_ring[HALF_SLOTS], case_seq[HALF_SLOTS], 80);
+    case_respond(KEPT_OPEN + 2, 0, 1);
+    wait_written(case_ring[2], case_seq[2], 80);
     run_core(40);
-    expect_written(HALF_SLOTS - 1, 2 * HALF_SLOTS, '{HALF_SLOTS - 1, HALF_SLOTS}, "reserve close with a new line in the top slot");
+    expect_written(1, KEPT_OPEN + 2, '{1, 2}, "reserve close with a new line in the top slot");
     release_ring_heads();
   endtask
 
