@@ -147,8 +147,9 @@ those of ``make model``.
      - Lane reads pipelined behind the output stage with completion writes
        between line writes, and short runs held up to ``RUN_HOLD`` while later
        tags of the ring are answered but unwritten.
-     - ``scatter_writes_per_khost`` from ``+test=scatter``, which counts line
-       writes only. Passed on RTL: 500 line writes per 1000 host cycles.
+     - ``scatter_writes_per_khost`` from ``+test=scatter``, which counts the
+       intervals between line writes over at least 5,500 host cycles. Passed
+       on RTL: 500 line writes per 1000 host cycles.
    * - 11
      - Eight results of one ring returning in order into one line were split
        by the ring-head close request after three words. A ring's first 16
