@@ -133,8 +133,8 @@ port            test controller
 ==============  =============================================================
 
 A controller that launches ``scan_in`` from the rising edge instead would
-race the chain's own clock, which reaches the first flops 210 to 263 ps
-after the pin at FF.
+race the chain's own clock, which reaches the first flops one insertion
+delay (under Clocks) after the pin.
 
 Resets
 ------
