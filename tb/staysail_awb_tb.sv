@@ -2884,6 +2884,56 @@ module staysail_awb_tb;
     release_ring_heads();
   endtask
 
+  // Slots 0 to 13 hold closed lines behind a stalled host, the one in slot 5 first in the line queue, when the
+  // oldest line opens in slot 14. Slot 5 then drains and takes a younger line, and new lines above slot 14
+  // make HALF_SLOTS open, so the oldest line sits above the second oldest.
+  task automatic reserve_close_above();
+    hold_ring_heads();
+    case_lines(0, 5, 1);
+    case_lines(5, 1, 8);
+    case_lines(6, 23, 1);
+    wait_all_tagged();
+
+    // closed lines in slots 0 to 13, slot 5 first
+    host_stalled = 1;
+    for (int index = 0; index < 5; index++) case_respond(index, 0, 1);
+    case_respond(5, 0, 8);
+    for (int index = 6; index < 14; index++) case_respond(index, 0, 1);
+    wait_injected();
+    run_core(10);
+    flush_lines();
+    run_core(20);
+
+    // oldest line in slot 14
+    case_respond(14, 0, 1);
+    wait_injected();
+    run_core(10);
+
+    // slot 5 drains and takes a younger line
+    written_lines.delete();
+    host_write_allowance = 1;
+    host_stalled = 0;
+    for (int cycle = 0; cycle < 200 && !host_stalled; cycle++) @(posedge core_clk);
+    if (!host_stalled) fail("the host did not stop after the first closed line");
+    expect_written(0, 13, '{5}, "line queue order under the oldest line");
+    run_core(30);
+    case_respond(15, 0, 1);
+    wait_injected();
+    run_core(10);
+
+    // new lines until HALF_SLOTS are open
+    for (int index = 16; index < 28; index++) case_respond(index, 0, 1);
+    wait_injected();
+    run_core(30);
+    host_stalled = 0;
+    wait_written(case_ring[14], case_seq[14], 150);
+    case_respond(28, 0, 1);
+    wait_written(case_ring[15], case_seq[15], 80);
+    run_core(40);
+    expect_written(14, 28, '{14, 15}, "reserve close with the oldest line above the second oldest");
+    release_ring_heads();
+  endtask
+
   // Each line gets six results, a pause that differs from line to line, and then its last two results on
   // consecutive edges, the second filling it. The fill closes the line at the lookup, so with the host channel
   // idle the line queue entry crosses to the host right behind the last merge write.
@@ -3481,6 +3531,7 @@ module staysail_awb_tb;
     reserve_close_low();
     reserve_close_high();
     reserve_close_top();
+    reserve_close_above();
     fill_close_pass();
     set_intervals(8'd255, 8'd100, 8'd64);
     retire_wait_bound(8'd100);
