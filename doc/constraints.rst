@@ -114,12 +114,13 @@ a proof of a multicycle or false path within a domain.
      - The specification budgets no functional port in shift. The tester
        holds the functional inputs while ``scan_clk`` pulses.
    * - shift
-     - ``set_max_delay 800`` with ``set_false_path -hold`` from
+     - ``set_max_delay 2300`` with ``set_false_path -hold`` from
        ``scan_en`` to ``core_clk`` and ``host_clk``
      - ``scan_en`` into the controllers' synchronizers
      - These flops run on the functional clocks, which are unrelated to
-       ``scan_clk``. Every other path from ``scan_en`` is timed on
-       ``scan_clk`` from its input delay.
+       ``scan_clk``. The bound counts from the edge of the 1.5 ns input
+       delay, so 800 ps of it lie inside the block. Every other path from
+       ``scan_en`` is timed on ``scan_clk`` from its input delay.
    * - capture
      - ``set_max_delay 800`` from the AHB inputs, ``scan_trigger`` and
        ``scan_in*``, and to the AHB outputs and ``scan_out*``

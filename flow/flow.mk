@@ -5,6 +5,11 @@ FLOW_DIR := $(BUILD)/flow
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard sdc/*.sdc sdc/*.tcl)
+# Each stage's stamp names the constraint files that its script reads.
+SDC_COMMON := sdc/clocks.tcl sdc/ports.tcl
+FUNC_SDC := sdc/func.sdc $(SDC_COMMON)
+SHIFT_SDC := sdc/shift.sdc $(SDC_COMMON)
+GATE_SDC := sdc/func.sdc sdc/capture.sdc $(SDC_COMMON)
 SESSION := flow/open.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).synth.v
@@ -82,7 +87,7 @@ $(PDN_ODB): $(BUILD)/floorplan/pdn.sha1
 
 # GLOBAL PLACEMENT
 $(BUILD)/place/global.sha1: $(PDN_ODB) FORCE
-	$(call stamp,$(PDN_ODB) flow/place.tcl $(SDC_FILES) $(SESSION),PLACEMENT)
+	$(call stamp,$(PDN_ODB) flow/place.tcl $(FUNC_SDC) $(SESSION),PLACEMENT)
 
 $(GLOBAL_ODB): $(BUILD)/place/global.sha1
 	FLOW_INPUT_ODB=$(PDN_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -101,7 +106,7 @@ $(STITCH_ODB): $(BUILD)/place/stitch.sha1
 
 # REPAIR AND DETAILED PLACEMENT
 $(BUILD)/place/detail.sha1: $(STITCH_ODB) FORCE
-	$(call stamp,$(STITCH_ODB) flow/detail_place.tcl $(SDC_FILES) $(SESSION),PLACEMENT TIMING)
+	$(call stamp,$(STITCH_ODB) flow/detail_place.tcl $(FUNC_SDC) $(SESSION),PLACEMENT TIMING)
 
 $(PLACED_ODB): $(BUILD)/place/detail.sha1
 	FLOW_INPUT_ODB=$(STITCH_ODB) FLOW_OUTPUT_ODB=$@ \

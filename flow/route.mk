@@ -29,7 +29,7 @@ route: $(FINAL_GDS) $(foreach mode,$(MODES),$(FINAL_DIR)/timing.$(mode).rpt)
 
 # CLOCK TREE
 $(BUILD)/cts/cts.sha1: $(PLACED_ODB) FORCE
-	$(call route_stamp,$(PLACED_ODB) flow/cts.tcl flow/clock_spine.tcl flow/clock_arrivals.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(SDC_FILES),CLOCK)
+	$(call route_stamp,$(PLACED_ODB) flow/cts.tcl flow/clock_spine.tcl flow/clock_arrivals.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(FUNC_SDC),CLOCK)
 
 $(TREE_ODB): $(BUILD)/cts/cts.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(PLACED_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -37,7 +37,7 @@ $(TREE_ODB): $(BUILD)/cts/cts.sha1 | $(LIB_STAMP)
 
 # REPAIR IN FUNCTIONAL MODE
 $(BUILD)/cts/repair.sha1: $(TREE_ODB) FORCE
-	$(call route_stamp,$(TREE_ODB) flow/cts_repair.tcl flow/scan_reorder.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR)
+	$(call route_stamp,$(TREE_ODB) flow/cts_repair.tcl flow/scan_reorder.tcl $(ROUTE_SESSION) $(FUNC_SDC),REPAIR)
 
 $(CTS_REPAIR_ODB): $(BUILD)/cts/repair.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(TREE_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -45,7 +45,7 @@ $(CTS_REPAIR_ODB): $(BUILD)/cts/repair.sha1 | $(LIB_STAMP)
 
 # HOLD IN SHIFT MODE
 $(BUILD)/cts/hold.sha1: $(CTS_REPAIR_ODB) FORCE
-	$(call route_stamp,$(CTS_REPAIR_ODB) flow/shift_hold.tcl flow/clock_spine.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(SDC_FILES),SCAN REPAIR)
+	$(call route_stamp,$(CTS_REPAIR_ODB) flow/shift_hold.tcl flow/clock_spine.tcl flow/scan_enable_tree.tcl $(ROUTE_SESSION) $(SHIFT_SDC),SCAN REPAIR)
 
 $(HOLD_ODB): $(BUILD)/cts/hold.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(CTS_REPAIR_ODB) FLOW_OUTPUT_ODB=$@ \
@@ -53,7 +53,7 @@ $(HOLD_ODB): $(BUILD)/cts/hold.sha1 | $(LIB_STAMP)
 
 # GLOBAL ROUTE
 $(BUILD)/route/grt.sha1: $(HOLD_ODB) FORCE
-	$(call route_stamp,$(HOLD_ODB) flow/global_route.tcl $(ROUTE_SESSION) $(SDC_FILES),REPAIR GLOBAL)
+	$(call route_stamp,$(HOLD_ODB) flow/global_route.tcl $(ROUTE_SESSION) $(GATE_SDC),REPAIR GLOBAL)
 
 $(GRT_ODB): $(BUILD)/route/grt.sha1 | $(LIB_STAMP)
 	FLOW_INPUT_ODB=$(HOLD_ODB) FLOW_OUTPUT_ODB=$@ \

@@ -42,7 +42,9 @@ set_output_delay -clock scan_clk -min 500 $scan_outputs
 
 # scan_en also enters the controllers' synchronizers on the functional
 # clocks, unrelated to scan_clk, so that path is bounded like a crossing.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk host_clk}]
+# The bound counts from the input delay's edge and so includes the 1.5 ns
+# outside the block: 800 ps inside.
+set_max_delay 2300 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk host_clk}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {core_clk host_clk}]
 
 # PORTS WITHOUT A BUDGET
