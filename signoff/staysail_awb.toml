@@ -50,6 +50,30 @@ modes = ["shift"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# SCAN PORTS
+# In shift the chain ports are timed on scan_clk at its pin, from the test
+# controller's timing in doc/integration.rst: inputs change 0.5 to 1.5 ns
+# after the falling edge, outputs are strobed 1 ns before the rising edge
+# with 0.5 ns either side. signoff counts these budgets from the mean
+# scan_clk arrival at the registers, 230 to 330 ps after the pin on the
+# final database, so each window below is the part of the SDC's window
+# that holds both before the tree and from that mean at every corner.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.5, 1.1]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.5, 1.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.9, 1.5]
+
 # POWER FEED
 # The chip's grid meets the block's vertical M9 strap pins at the north
 # and south die edges, so each strap is fed at both ends, 1 um inside the
