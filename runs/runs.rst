@@ -21,6 +21,7 @@ r09    b5e5acc  28           make signoff    -67.5 (SS, all)    -219.9     -3.9 
 r10    3d8d3e3  28           detailed route  +10.3 (SS, all)    0          -3.8  0         0      .           .
 r11    a92e039  28           make signoff    +15.1 (SS, all)    0          +4.7  0         0      10,111 fin  55,053
 r12    69ce441  28           make signoff    +15.1 (SS, all)    0          +4.7  0         0      10,111 fin  55,053
+r13    01a8f03  28           make signoff    +8.2 (SS, all)     0          +1.1  0         0      10,074 fin  54,854
 =====  =======  ===========  ==============  =================  =========  ====  ========  =====  ==========  =======
 
 A dot means the stage that gives the figure was not reached. Area is the
@@ -44,7 +45,9 @@ run of release 1.1: a clean checkout of 2ee906d through detailed route,
 the ECO and sign-off at a92e039, SIGNOFF PASS), ``r12_signoff.rst`` (the
 release 1.1 commit 69ce441 built by one ``make signoff`` from a clean
 checkout, SIGNOFF PASS, with its correlation tables, hold-buffer classes,
-timing reports and clock stage breakdown). The estimate against
+timing reports and clock stage breakdown). ``r13_signoff.rst`` is the layout of
+release 1.2 (the port resets, the reserve close and the chain port
+constraints), SIGNOFF PASS. The estimate against
 extraction on r09 is in ``r09_correlation.rst``, and the controller
 simulation of r09's final netlist in ``occ_final.rst``. Timing reports of r08 and r09 are
 in ``r08_reports.rst`` and ``r09_reports.rst``, the controller simulation
