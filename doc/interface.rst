@@ -297,11 +297,11 @@ event                              bound                            counted from
 completion write with a record     14 core cycles                   the host edge that accepts the
                                                                     record's last result line, with
                                                                     the next sequence unanswered
-run of records held for            ``RUN_HOLD`` + 15 core cycles    the same edge, with the next
-``RUN_HOLD``                                                        sequence answered and its line
+held run of records                ``RUN_HOLD`` + 15 core cycles    the same edge, with the next
+                                                                    sequence answered and its line
                                                                     not yet written
-lines marked by ``CTRL.FLUSH``     one per core cycle, the first    the end of the write's data phase
-closed                             before the end
+closes of ``CTRL.FLUSH``           one per core cycle, the first    the end of the write's data phase
+                                   before the end
 ``STATUS.IDLE`` reads 1            access addressed at or after     the host edge that accepts the
                                    that edge                        last completion write
 =================================  ===============================  ================================
