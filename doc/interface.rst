@@ -231,7 +231,7 @@ Order rules:
   the size); it goes on once software advances ``RING_CONS``.
 * A run shorter than eight records is held while the next sequence of its
   ring is answered but its line has not yet been written, for at most
-  ``RUN_HOLD`` core cycles (plus up to 8 cycles of pipeline delay). It is
+  ``RUN_HOLD`` core cycles, counted as under Latency below. It is
   released shorter only when that hold has run out, when the next sequence
   is not answered, or when the record line or the queue ends.
 
@@ -287,30 +287,53 @@ Latency
 -------
 
 The bounds below hold with the host channel always ready and nothing queued
-ahead.
+ahead. They are derived from the pipeline depths, with each clock crossing at
+its worst phase: a synchronizer adds up to one cycle of its receiving clock.
+A host cycle is 1.0 ns and a core cycle 1.111 ns at the rated clocks.
 
-=================================  ===============================  ================================
-event                              bound                            counted from
-=================================  ===============================  ================================
-``desc_tag_valid`` with the tag    high after the next core edge    the transfer, with room in the
-                                                                    ring
-completion write with a record     14 core cycles                   the host edge that accepts the
-                                                                    record's last result line, with
-                                                                    the next sequence unanswered
-held run of records                ``RUN_HOLD`` + 15 core cycles    the same edge, with the next
-                                                                    sequence answered and its line
-                                                                    not yet written
-closes of ``CTRL.FLUSH``           one per core cycle, the first    the end of the write's data phase
+=================================  =================================  ================================
+event                              bound                              counted from
+=================================  =================================  ================================
+``desc_tag_valid`` with the tag    high after the next core edge      the transfer, with room in the
+                                                                      ring
+completion write with a record     7 host cycles + 9 core cycles:     the host edge that accepts the
+                                   17.0 ns, 15.3 core cycles          record's last result line, with
+                                                                      the next sequence unanswered
+held run of records                ``RUN_HOLD`` + 9 core cycles       the same edge, with the next
+                                   + 7 host cycles: ``RUN_HOLD``      sequence answered and its line
+                                   + 15.3 core cycles                 not yet written
+closes of ``CTRL.FLUSH``           one per core cycle, the first      the end of the write's data phase
                                    before the end
-``STATUS.IDLE`` reads 1            access addressed at or after     the host edge that accepts the
-                                   that edge                        last completion write
-=================================  ===============================  ================================
+``STATUS.IDLE`` reads 1            access addressed at or after       the host edge that accepts the
+                                   that edge                          last completion write
+=================================  =================================  ================================
 
-``RUN_HOLD`` counts from the core cycle in which the ring's head is answered
-and written in the retire unit, 7 to 8 core cycles after the host edge that
-accepts its last result line. ``STATUS.IDLE`` covers outstanding operations
-and line slots only, so it can read 1 shortly before the last completion
-write is accepted.
+The two completion bounds add these stages, counted from the host edge
+``H`` that accepts the head's last result line:
+
+1. one host cycle: the line's slot, registered at ``H``, is written into the
+   drain queue at the next host edge;
+2. up to one core cycle to the first core edge after that write (the
+   crossing);
+3. five core cycles: the second synchronizer stage, the queue's valid flag,
+   the drained slot register, the tags' written bits and the retire unit's
+   view of the ring's head, which then shows the head answered and written;
+4. ``RUN_HOLD`` core cycles for a held run, none otherwise;
+5. three core cycles: the run's candidate register, the push register, and
+   the write into the completion queue;
+6. up to one host cycle to the first host edge after that write (the
+   crossing);
+7. five host cycles: the second synchronizer stage, the queue's valid flag,
+   the writer's record registers, the output register, and the edge that
+   accepts the completion write.
+
+``RUN_HOLD`` therefore counts from the core edge at which the retire unit's
+view shows the ring's head answered and written, the end of stage 3: one
+host cycle plus five to six core cycles (6.6 to 7.7 ns) after ``H``. A held
+run is written into the completion queue ``RUN_HOLD`` + 3 core edges after
+that edge, and a run that is not held 3 edges after it. ``STATUS.IDLE``
+covers outstanding operations and line slots only, so it can read 1 shortly
+before the last completion write is accepted.
 
 Resets
 ------
@@ -333,7 +356,11 @@ core_rst_n alone   Core and host domains are reset: outstanding operations, open
                    the channel stays valid, with its payload, until it is accepted;
                    then ``host_wr_valid`` stays low until the host domain leaves
                    reset. AHB accesses during the reset end with ERROR after one
-                   wait state; the fab side keeps running.
+                   wait state, or after up to four when addressed within
+                   three core cycles plus two fab_clk cycles (about 8.3 ns)
+                   of the assertion, before the fab side has seen the reset;
+                   such an access never takes effect. The fab side keeps
+                   running.
 host_rst_n         Alone or with core_rst_n, core and host domains are reset as
                    above. ``host_wr_valid`` falls at the first host edge of the
                    reset.
@@ -348,15 +375,18 @@ fab_rst_n alone    Only the AHB slave is reset. An access whose data phase ends 
 =================  ==================================================================
 
 A core or host reset, however short, is seen by the fab side, and an AHB
-access that meets it ends with ERROR. An access that the core executed
-before the reset reached it may still end with OKAY, within four fab_clk
-cycles after the assertion, and the reset then undoes a write. The fab side
-keeps seeing the reset until 12 core cycles after the core domain has left
-it and the request line is low, so accesses in about the first 20 ns after
-the reset port rises also end with ERROR and software must retry them. The core executes a register access
-only if the request for it rises after the core left reset, so an access is
-never executed twice. ``STATUS.CORE_IN_RESET`` therefore always reads 0 in an
-access that completes with OKAY.
+access that meets it ends with ERROR. An access that the core executed before
+the reset reached it may still end with OKAY, within three core cycles plus
+three fab_clk cycles (about 10.8 ns) after the assertion, and the reset then
+undoes a write. The core executes a request up to its second edge after the
+assertion, and the acknowledge then passes the fab side's two synchronizer
+stages and the slave's own edge before the data phase ends. The fab side
+keeps seeing the reset until 12 core cycles after the core domain has left it
+and the request line is low, so accesses in about the first 20 ns after the
+reset port rises also end with ERROR and software must retry them. The core
+executes a register access only if the request for it rises after the core
+left reset, so an access is never executed twice. ``STATUS.CORE_IN_RESET``
+therefore always reads 0 in an access that completes with OKAY.
 
 A write that is presented on the host channel when ``core_rst_n`` alone
 asserts still completes after the reset. When it is a completion write, its

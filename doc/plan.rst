@@ -409,15 +409,19 @@ running. The slave's response logic still works while it is in reset, so an
 access whose data phase is in progress, and any access addressed before the
 slave leaves reset (three ``fab_clk`` edges after the pin rises), ends with a
 two-cycle ERROR. A master that is not reset with the slave therefore never
-takes a lost write for a finished one. A core or host reset during an AHB access ends that
-access with a two-cycle ERROR, and an access while the core is in reset ends
-with ERROR after one wait state. The core's in-reset status is held from reset
-until the core has seen the request line low, so even a reset shorter than one
-``fab_clk`` period is seen by the fab side, and the core executes only a
-request that rises after the core's reset ends. The status is held for 12
-core cycles after the reset ends and then until the request is low, which
-covers both synchronizer delays, so accesses in about the first 20 ns after a
-core or host reset port rises also end with ERROR and must be retried.
+takes a lost write for a finished one. A core or host reset during an AHB
+access ends that access with a two-cycle ERROR, unless the core executed it
+before the reset reached it (doc/interface.rst, Resets). An access while the
+core is in reset ends with ERROR after one wait state, or after up to four
+when addressed within three core cycles plus two ``fab_clk`` cycles (about
+8.3 ns) of the assertion, before the fab side has seen the core's in-reset
+status. The core's in-reset status is held from reset until the core has seen
+the request line low, so even a reset shorter than one ``fab_clk`` period is
+seen by the fab side, and the core executes only a request that rises after
+the core's reset ends. The status is held for 12 core cycles after the reset
+ends and then until the request is low, which covers both synchronizer
+delays, so accesses in about the first 20 ns after a core or host reset port
+rises also end with ERROR and must be retried.
 
 Crossings
 ---------
