@@ -2210,6 +2210,7 @@ module staysail_awb_tb;
 
   task automatic test_errors();
     bit [47:0] line;
+    int writes_before;
     watchdog_ns = 20000.0;
     start_block(4'd7, 4'd7, 4'd7, 4'd7);
     transport_on = 0;
@@ -2262,6 +2263,27 @@ module staysail_awb_tb;
       end
       drain(4000);
     end
+    transport_on = 0;
+
+    // Every tag of 64 per ring answered with an error while the host takes no write. Error records need no
+    // line, so the retire unit has at least 32 runs (eight record lines per ring) ready while the host writer
+    // can hold only two and the completion queue sixteen. When the host goes on, every record must still be
+    // written once and in sequence order.
+    writes_before = host_writes[1];
+    host_stalled = 1;
+    error_permille = 1000;
+    for (int ring = 0; ring < 4; ring++) begin
+      for (int count = 0; count < 64; count++) add_descriptor(2'(ring), next_merge(ring));
+    end
+    wait_all_tagged();
+    transport_on = 1;
+    for (int cycle = 0; cycle < 3000 && !transport_idle(); cycle++) @(posedge core_clk);
+    if (!transport_idle()) fail("the 256 error responses were not all taken while the host stalled");
+    run_core(400);
+    if (host_writes[1] != writes_before) fail("a completion write was accepted while host_wr_ready was held low");
+    host_stalled = 0;
+    error_permille = 0;
+    drain(4000);
     transport_on = 0;
 
     // random traffic with errors
